@@ -11,8 +11,8 @@ LEVEL_RESET     = (-24576, -8192, 8192, 24576)
 THRESHOLD_SHIFT = 9
 UPDATE_SHIFT    = 8
 RELIABILITY_MAX = 63
-LEVEL_MIN       = -(1 << 15)
-LEVEL_MAX       = (1 << 15) - 1
+LEVEL_MIN       = -(1 << 16)
+LEVEL_MAX       = (1 << 16) - 1
 
 
 def lane_value(sample_word, lane):
@@ -102,7 +102,7 @@ class SlicerBank:
         for level in range(LEVELS):
             updated = self.levels[level] + ((self.partial_low[level] + self.partial_high[level]) >> UPDATE_SHIFT)
             if not LEVEL_MIN <= updated <= LEVEL_MAX:
-                raise OverflowError("level estimate left its 16-bit range")
+                raise OverflowError("level estimate left its 17-bit range")
             next_levels.append(updated)
 
         # Clock edge

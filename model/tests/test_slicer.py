@@ -53,3 +53,13 @@ def test_decision_reliability_and_level_update():
     # Start without valid is ignored and does not adapt
     assert seen[22][0][2:] == (0, 0)
     assert seen[29][1] == seen[16][1]
+
+
+def test_level_overshoot_fits_seventeen_bits():
+    inputs = {cycle: (sample_word([-128] * 6), 1, 0) for cycle in range(6000)}
+    seen = run_cycles(SlicerBank(), inputs, 6000)
+    lowest = min(levels[0] for _, levels, _ in seen.values())
+
+    # The delayed update overshoots -128.0, so 16 bits would wrap
+    assert lowest < -32768
+    assert lowest >= -(1 << 16)

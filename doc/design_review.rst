@@ -1,0 +1,130 @@
+====================
+fec_rx design review
+====================
+
+1 Scope and method
+==================
+
+The architecture plan was reviewed against the requirements before design work began,
+independently of its authors and with only the requirements and the plan at hand. Concrete
+cases were worked through the plan step by step, its area, pin, timing, clock and power budgets
+were recomputed, and only faults that a case could show were reported. No flow or simulation was
+run for the review. A second reading of the plan gave five further cases (S1 to S5), also
+without running anything. The later changes C1 to C6 were made while the specification was
+written and have not had a separate review; each row names the test or run that covers it.
+
+Severity is high where a wrong codeword, flag or register value reaches the ports unnoticed,
+medium where traffic is lost or a path cannot close, and low where only a statement is needed.
+
+2 Findings
+==========
+
+The findings are listed below with their fixes, which are part of the fec_rx specification and
+the fec_rx interface, and with the bench runs, model tests and flow runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. No erasures and 18 errors. The length test passes (L = 17), and the Chien search
+       finds too few roots only at cycle 169, after 59 words have left corrected and unflagged.
+     - high
+     - A separate root counter checks all 360 positions at 18 a cycle and decides before the
+       first word. A failed codeword leaves as received, flagged on all 60 words.
+     - bench run uncorrectable, model tests
+   * - R2. One error of value 1 at symbol 0. The solver leaves X_0^34 times the classical
+       evaluator, so the value found is alpha^953 and every position but 359 is miscorrected.
+     - high
+     - Error value X_i^-34 Omega_h(X_i^-1) / Lambda_odd(X_i^-1), the factor folded into the
+       Chien constants.
+     - bench run random_patterns, model tests
+   * - R3. The threshold is written twice, so a toggle handshake is back at 0. A core reset
+       alone leaves the core at the default with nothing to reload. A ring reset alone fails
+       the other way.
+     - high
+     - Four-phase handshake, idle low. The ring sends CONFIG again after either reset.
+     - bench runs config_reset and reset_random
+   * - R4. Core reset in mid read-out. The Chien clock gate closes, its valid bits keep their
+       value, and stale words leave when the gate next opens.
+     - high
+     - The core reset is ORed into each clock gate enable. The 40 ns minimum covers the
+       synchronizer, the gate and one more edge.
+     - bench run reset_readout, four-state simulation after reset
+   * - R5. Four instances, one in ring reset while the master reads another further on. The
+       node in reset drops the request, which is never answered.
+     - medium
+     - A node in ring reset forwards every word through its output register, which has no
+       reset, and decodes nothing.
+     - bench run ring_forward
+   * - R6. Nine erasures. Entry 8 overwrites entry 0 in the same list bank word, so the locator
+       is wrong whenever f > 8.
+     - medium
+     - Entry j goes to bank j mod 2, word {c mod 8, j div 2}, written in cycle 6 + j, read in 7 + j.
+     - bench run erasure_list
+   * - R7. Both list banks are written in cycles 6 to 13, so the first entry is read in cycle 14.
+       Lookup, broadcast and multiply then take about 1,115 ps against 925 ps.
+     - medium
+     - The entry holds its locator element, the bank output is registered in copies before the
+       broadcast, and the iterations run in cycles 9 to 42.
+     - placed timing at the slow corner, path from the list banks to the solver
+   * - S1. Four identical instances on one ring. A request carries nothing that tells them
+       apart, so the first instance that it reaches acts on it.
+     - high
+     - Node field in each word, matched against the static ``ring_node_id`` port.
+     - bench run ring_forward
+   * - S2. A core reset long enough for the core but shorter than a ring period is never seen by
+       the ring, so CONFIG is not sent again and the core marks with the default.
+     - high
+     - ``rst_n`` is synchronized in the ring domain too, and each reset lasts at least 40 ns.
+     - bench runs config_reset and reset_random
+   * - S3. A received word whose only non-zero syndrome is S_0. Its locator is a constant with
+       L = 1, the root count equals the degree (0), and the word passes unflagged.
+     - high
+     - The root count must also equal the register length L (rule c).
+     - bench run uncorrectable, model tests
+   * - S4. A codeword-start marker in mid codeword. The plan left it open, so one codeword could
+       mix the symbols of two.
+     - medium
+     - The marker abandons the open codeword without output or count and starts a new one in
+       the same bank.
+     - bench run early_start
+   * - S5. A counter read that fetches its value from the core cannot be answered in its own ring
+       slot, and gets no answer during a core reset.
+     - medium
+     - Reads are answered from ring-side copies (C4).
+     - bench run counter_read
+   * - C1. Staging FIFO replaced by a drain register. Checked case: back-to-back codewords, the
+       next first symbol reaching the marker in the cycle in which the list is copied.
+     - none
+     - The list is copied and cleared at one edge, and the new symbol goes into the empty list.
+     - bench runs workload and erasure_list, model tests
+   * - C2. Root count compared with L as well. Checked case: correctable patterns up to 16
+       erasures with 9 errors.
+     - none
+     - L equals the degree and the root count for a correctable pattern, so none is flagged.
+     - bench run random_patterns, model tests
+   * - C3. ``ring_node_id`` port added. Checked case: the addressed node sits behind a node in
+       ring reset.
+     - none
+     - The node field is never modified, so addressing works through nodes in reset.
+     - bench run ring_forward
+   * - C4. Counter copies refreshed in the background. A read just after a ring reset alone
+       returns 0 although the core counters kept counting.
+     - low
+     - Stated in the fec_rx interface. The copies are up to date within 1 us.
+     - bench runs counter_read and reset_traffic
+   * - C5. The first solver form decremented the length counter k in each erasure iteration.
+       With 16 erasures and 9 errors that blocks the length changes of the first BM iterations:
+       L = 17, a locator of degree 25 and no roots, so a correctable codeword is flagged.
+     - high
+     - Erasure iterations leave k unchanged, L = (34 + f - k)/2, and rule (a) is k < 0.
+     - model test of 16 erasures with 9 errors, bench run random_patterns
+   * - C6. Slicer levels of 16 bits. A long run of -128 samples drives level 0 a few 1/256
+       steps below -32768 through the delayed update, and the register wraps to +127.99.
+     - medium
+     - Levels carry 17 bits, so the overshoot stays in range.
+     - model slicer test, bench run workload
