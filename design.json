@@ -17,19 +17,43 @@
     "rtl/chien_forney.sv",
     "rtl/output_packer.sv",
     "rtl/decode_control.sv",
+    "rtl/config_sync.sv",
+    "rtl/status_sync.sv",
     "rtl/ring_node.sv",
     "rtl/fec_rx.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fec_rx_tb",
-    "files": ["sim/fakeram7_128x64.sv", "sim/fakeram7_64x21.sv", "tb/fec_rx_tb.sv"],
+    "files": [
+      "sim/fakeram7_128x64.sv",
+      "sim/fakeram7_64x21.sv",
+      "tb/fec_rx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +74,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fec_rx.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x21"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fec_rx_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fec_rx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
