@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/fec_rx.toml
 THREADS ?= 8
 
-.PHONY: all ci model-test unit-test function early check-floorplan signoff clean
+.PHONY: all ci model-test unit-test fourstate function early check-floorplan signoff clean
 
 all: place
 
@@ -24,6 +24,9 @@ model-test:
 
 unit-test:
 	bash tests/unit/run_all.sh
+
+fourstate:
+	bash tests/fourstate/run.sh
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function

@@ -41,7 +41,7 @@ module symbol_packer (
 
   // All pairs are compared at once, for one compare level in place of a
   // tree of three. Equal smallest values are ORed, which gives that value.
-  function automatic logic [5:0] smallest(input logic [5:0] value [6]);
+  function automatic logic [5:0] smallest(input logic [35:0] value);
     logic [5:0] result;
     logic       chosen;
     result = 6'd0;
@@ -49,10 +49,10 @@ module symbol_packer (
       chosen = 1'b1;
       for (int j = 0; j < 6; j++) begin
         if (j != k) begin
-          chosen = chosen & (value[k] <= value[j]);
+          chosen = chosen & (value[6*k +: 6] <= value[6*j +: 6]);
         end
       end
-      result = result | ({6{chosen}} & value[k]);
+      result = result | ({6{chosen}} & value[6*k +: 6]);
     end
     smallest = result;
   endfunction
@@ -156,12 +156,12 @@ module symbol_packer (
   logic [5:0] carry_rel_used;
 
   assign carry_rel_used = (beat_phase == 3'd0) ? REL_MAX : carry_rel;
-  assign next_rel_a     = smallest('{carry_rel_used, lane_mask_a[0], lane_mask_a[1],
-                                     lane_mask_a[2], lane_mask_a[3], lane_mask_a[4]});
-  assign next_rel_b     = smallest('{REL_MAX, lane_rel[1], lane_rel[2],
-                                     lane_rel[3], lane_rel[4], lane_rel[5]});
-  assign next_carry_rel = smallest('{REL_MAX, REL_MAX, lane_mask_carry[2],
-                                     lane_mask_carry[3], lane_mask_carry[4], lane_mask_carry[5]});
+  assign next_rel_a     = smallest({lane_mask_a[4], lane_mask_a[3], lane_mask_a[2],
+                                    lane_mask_a[1], lane_mask_a[0], carry_rel_used});
+  assign next_rel_b     = smallest({lane_rel[5], lane_rel[4], lane_rel[3],
+                                    lane_rel[2], lane_rel[1], REL_MAX});
+  assign next_carry_rel = smallest({lane_mask_carry[5], lane_mask_carry[4], lane_mask_carry[3],
+                                    lane_mask_carry[2], REL_MAX, REL_MAX});
 
   // --------------------------------------------------------------------------
   // Locator elements

@@ -600,7 +600,7 @@ module decoder_chain_tb;
     send_codeword(cases - 1, 1'b1);
     run_until_drained();
 
-    $display("decoder_chain_tb CHIEN_PAR=%0d ROOT_PAR=%0d: %0d codewords, %0d words checked, %0d passed, %0d failed, %0d errors",
+    $display("decoder_chain_tb CHIEN_PAR=%0d ROOT_PAR=%0d: %0d codewords, %0d words checked, %0d decoded, %0d flagged uncorrectable, %0d errors",
              CHIEN_PAR, ROOT_PAR, cases, words_checked, passed_codewords, failed_codewords, failures);
     if (failures == 0 && out_cw == cases && stat_cw == cases) begin
       $display("DECODER CHAIN PASS");

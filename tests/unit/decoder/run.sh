@@ -11,6 +11,7 @@ SOURCES="rtl/gf_pkg.sv rtl/syndrome_unit.sv rtl/key_equation_solver.sv rtl/root_
          rtl/chien_forney.sv rtl/output_packer.sv rtl/decode_control.sv
          tests/unit/decoder/clock_gate_model.sv tests/unit/decoder/decoder_chain_tb.sv"
 PARALLEL="${CHIEN_PAR_LIST:-3 2 4}"
+passed=0
 
 for par in $PARALLEL; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -19,4 +20,7 @@ for par in $PARALLEL; do
     || { tail -n 30 "$BUILD/build_par$par.log"; exit 1; }
   "$BUILD/chain_par$par/decoder_chain_tb" | tee "$BUILD/run_par$par.log"
   grep -q "^DECODER CHAIN PASS" "$BUILD/run_par$par.log"
+  passed=$((passed + 1))
 done
+
+echo "$passed passed, 0 failed"
