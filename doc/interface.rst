@@ -210,14 +210,16 @@ specification, section 5.3, all 60 words carry the received symbols and
 Word 0 of a codeword is at the ports in cycle 68 after cycle 0 of the
 codeword, whatever its erasure count or outcome. The later words follow in a
 fixed pattern set by the parameter ``CHIEN_PAR``, as listed below. ``pcs_valid``
-is high only in these 60 cycles of each codeword.
+is high only in these 60 cycles of each codeword. The block is built with
+``CHIEN_PAR`` = 2, the value that the fec_rx specification, section 2.1,
+derives from the first synthesis. The RTL also accepts 3 and 4.
 
 ===========  ====================  ===================  ==========  ==========
 CHIEN_PAR    Cycle of word w       Gap between words    Last word   Counters
 ===========  ====================  ===================  ==========  ==========
-2            68 + 3w               3                    245         246
-3 (default)  68 + 2w               2                    186         187
-4            68 + ceil(3w / 2)     2, 1, 2, 1, ...      157         158
+2 (product)  68 + 3w               3                    245         246
+3            68 + 2w               2                    186         187
+4            68 + floor(3w / 2)    1, 2, 1, 2, ...      156         157
 ===========  ====================  ===================  ==========  ==========
 
 The counter column gives the cycle in which the core counters add the

@@ -135,7 +135,7 @@ The register formats and reset values are listed below.
 Register    Format                                       Reset value
 ==========  ===========================================  =========================
 x, xd       8-bit two's complement                       none
-thr         10-bit two's complement, integer             -64, 0, 64
+thr         9-bit two's complement, integer              -64, 0, 64
 dec, ed     2-bit level index, 0 = most negative         none
 rel         6-bit unsigned                               none
 err         17-bit two's complement, units of 1/256      zero when a reset ends
@@ -350,7 +350,7 @@ Cycle          Step
 
 Read-out then takes 360 / ``CHIEN_PAR`` cycles. The word cycles for each
 accepted ``CHIEN_PAR`` are given in the fec_rx interface, section 5. At the
-planned value of 3 the last word leaves in cycle 186, well before the next
+product value of 2 the last word leaves in cycle 245, well before the next
 codeword's first word, which leaves in cycle 368 or later.
 
 The solver works in cycles 8 to 42 and the Chien and Forney array in cycles

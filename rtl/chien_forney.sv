@@ -5,7 +5,7 @@
 module chien_forney
   import gf_pkg::*;
 #(
-  parameter int CHIEN_PAR = 3
+  parameter int CHIEN_PAR = 2
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fec_rx #(
-  parameter int CHIEN_PAR = 3
+  parameter int CHIEN_PAR = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

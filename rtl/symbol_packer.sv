@@ -216,8 +216,10 @@ module symbol_packer (
 
   // word slots 0..3 filled one beat at a time
   always_ff @(posedge clk) begin
-    if (beat & ~beat_pair) begin
-      word_hold[10*beat_phase[1:0] +: 10] <= next_sym_a;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (beat & ~beat_pair & (beat_phase[1:0] == 2'(slot))) begin
+        word_hold[10*slot +: 10] <= next_sym_a;
+      end
     end
   end
 
