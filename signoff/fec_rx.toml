@@ -52,3 +52,44 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Port budgets in the modes that the specification's limits leave open
+# ------------------------------------------------------------------------------
+# The node number is static, tied off by the SoC, and timed as a ring input.
+[[timing.port]]
+name     = "ring_node_id*"
+modes    = ["func", "capture", "shift"]
+input_ns = [0.0, 5.0]
+
+# Scan ports carry nothing outside shift; they keep the core budgets there.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "capture"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "capture"]
+output_ns = [0.0, 0.45]
+
+# Functional ports keep their functional budgets during shift.
+[[timing.port]]
+name     = "rx_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "pcs_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = "ring_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]

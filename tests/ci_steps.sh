@@ -41,7 +41,7 @@ mkdir -p build/ci
 # ------------------------------------------------------------------------------
 step model      make model-test
 step units      make unit-test
-step function   signoff_step build/ci/function.log signoff run signoff/fec_rx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step function   signoff_step build/ci/function.log signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # ------------------------------------------------------------------------------
 # Flow through global placement, early sign-off and floorplan targets

@@ -1,0 +1,16 @@
+===========
+fec_rx runs
+===========
+
+Each run that decided something is listed below with the stage it reached.
+WNS and TNS are setup at the slow corner, hold is the worst hold slack at the
+fast corner, overflow is global-routing overflow and DRC the detailed
+router's count. A dash marks a stage that the run did not reach.
+
+==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
+Date        Run                      Stage        WNS (ps)   TNS     Hold      Overflow  DRC  Area (um2)     Record
+==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
+2026-12-25  base, CHIEN_PAR 3        placement    +140.4     0       -12.3     \-        \-   10,623 cells   2026-12-25-first-synthesis
+==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
+
+The area column gives the standard-cell area without the macros (1,568 um2).

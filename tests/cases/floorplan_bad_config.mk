@@ -1,0 +1,10 @@
+# ============================================================================
+# floorplan_bad_config.mk  Flow settings that break the floorplan targets
+# ============================================================================
+
+export CORE_UTILIZATION  = 70
+export CORE_ASPECT_RATIO = 1.0
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
