@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/fec_rx.toml
 THREADS ?= 8
 
-.PHONY: all ci model-test unit-test fourstate function early check-floorplan signoff clean
+.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean
 
 all: place
 
@@ -36,6 +36,9 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) tests/check_floorplan.py --odb $(PLACED_ODB)
+
+scan-shift: place
+	$(PYTHON) tests/scan/scan_shift.py --odb $(PLACED_ODB)
 
 # The test command of the README, run by CI on a clean checkout
 ci:

@@ -50,6 +50,8 @@ step place      make place
 step early      signoff_step build/ci/early.log make early
 step floorplan  make check-floorplan
 step floorplan-bad-input  python3 tests/check_floorplan.py --self-test
+step scan       make scan-shift
+step scan-broken-chains   python3 tests/scan/scan_shift.py --self-test
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
