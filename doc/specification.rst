@@ -49,29 +49,38 @@ samples. Five valid cycles carry 30 samples, which make six RS symbols and one
 valid cycle in four cycles out of five and two in the fifth, so every unit
 behind the packer takes two symbols in one cycle.
 
-The units are listed below in data-flow order, west to east. The cell counts
-are planned estimates for ``CHIEN_PAR`` = 3 and ``ROOT_PAR`` = 18. They will
-be replaced by the first synthesis count. ``CHIEN_PAR`` (2 to 4) is then set
-to come nearest the required size of about 52,000 cells, and nothing is
-padded or cut to reach it.
+The units are listed below in data-flow order, west to east, with the cell
+counts planned before the RTL and those of the synthesized netlist at the
+product value ``CHIEN_PAR`` = 2 (run record 2026-12-25-first-synthesis, flow
+variant base). The first synthesis, at the planned ``CHIEN_PAR`` = 3, gave
+79,196 cells. ``CHIEN_PAR`` was then set to 2, the accepted value that comes
+nearest to the requirement's estimate of about 52,000 cells. The planned size
+of the block is corrected to about 76,000 synthesized cells. Nothing was
+padded or cut to move the count.
 
-=======================  ======  ===============  ========
-Unit                     Cells   Pipeline         Function
-=======================  ======  ===============  ========
-``slicer_bank``          3,500   2 stages, LMS 3  six PAM4 slicers, four shared levels adapted by delayed LMS, 6-bit reliability
-``symbol_packer``        1,500   1 stage          Gray decode of five decisions into one symbol, lowest reliability, 60-bit words
-``erasure_marker``       3,500   1 stage          sorted list of the 16 least reliable candidates, drain register
-``syndrome_unit``        5,000   1 stage          34 syndromes by Horner's rule, two symbols a cycle
-``key_equation_solver``  27,000  load, 34 cycles  errors-and-erasures RiBM, 60 elements, one iteration a cycle
-``root_counter``         12,000  20 cycles, sum   locator at ``ROOT_PAR`` positions a cycle, root count
-``chien_forney``         9,000   cycles 43 to 67  locator and evaluator at ``CHIEN_PAR`` positions a cycle, inverse, correction
-``output_packer``        500     1 stage          six symbols to a word with valid and uncorrectable flag
-``symbol_buffer``        1,000   2-cycle read     four bank wrappers, rotation, addresses
-``erasure_list_buffer``  300     1-cycle read     two bank wrappers
-``ring_node``            1,200   1 ring cycle     ring protocol, registers, counters, both crossings
-``decode_control``       500     none             fixed schedule of each codeword
-Total                    65,000
-=======================  ======  ===============  ========
+=======================  =======  ===========  ===============  ========
+Unit                     Planned  Synthesized  Pipeline         Function
+=======================  =======  ===========  ===============  ========
+``slicer_bank``          3,500    7,427        2 stages, LMS 3  six PAM4 slicers, four shared levels adapted by delayed LMS, 6-bit reliability
+``symbol_packer``        1,500    1,729        1 stage          Gray decode of five decisions into one symbol, lowest reliability, 60-bit words
+``erasure_marker``       3,500    4,878        1 stage          sorted list of the 16 least reliable candidates, drain register
+``syndrome_unit``        5,000    6,137        1 stage          34 syndromes by Horner's rule, two symbols a cycle
+``key_equation_solver``  27,000   33,459       load, 34 cycles  errors-and-erasures RiBM, 60 elements, one iteration a cycle
+``root_counter``         12,000   10,095       20 cycles, sum   locator at ``ROOT_PAR`` positions a cycle, root count
+``chien_forney``         9,000    8,549        cycles 43 to 67  locator and evaluator at ``CHIEN_PAR`` positions a cycle, inverse, correction
+``output_packer``        500      199          1 stage          six symbols to a word with valid and uncorrectable flag
+``symbol_buffer``        1,000    1,170        2-cycle read     four bank wrappers, rotation, addresses
+``erasure_list_buffer``  300      225          1-cycle read     two bank wrappers
+``ring_node``            1,200    2,125        1 ring cycle     ring protocol, registers, counters, both crossings
+``decode_control``       500      129          none             fixed schedule of each codeword
+Total                    65,000   76,170
+=======================  =======  ===========  ===============  ========
+
+The solver is above its plan because each of its 60 elements holds two
+general GF(2^10) multipliers and the broadcast copies add about 1,400
+flip-flops. The slicer's error and level adders are 18 to 25 bits wide, which
+doubles its plan. The ring node holds three 32-bit counters in the core, their
+snapshot and their ring-side copies, about 300 flip-flops.
 
 Cell-specific instances sit behind wrappers: ``sram_128x64``
 (fakeram7_128x64), ``sram_64x21`` (fakeram7_64x21), ``clock_gate``
@@ -441,8 +450,11 @@ hold at SS and FF, each with 5% OCV.
 After synthesis the flip-flops are swapped to SDFHx1 and stitched into eight
 balanced chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. A chain that
 changes clock domain does so only through a DLLx1 lockup latch, and no chain
-ends on the first stage of a synchronizer. In capture mode ``scan_mode`` holds
-every clock gate open. In the RTL ``scan_out`` is driven 0 and ``scan_en`` and
+ends on the first stage of a synchronizer. In shift mode the tester drives
+``clk`` and ``ring_clk`` in phase at 10 ns, so the constraints of that mode time
+the two clocks as one synchronous pair, and the lockup latches hold the half
+cycle where a chain passes from one to the other. In capture mode
+``scan_mode`` holds every clock gate open. In the RTL ``scan_out`` is driven 0 and ``scan_en`` and
 ``scan_in`` are unused, so that the RTL, the netlists and the abstract have the
 same ports.
 
@@ -503,8 +515,10 @@ South  ``clk``, ``rst_n`` (centre), ``scan_en``, ``scan_mode``,
 --------------------------
 
 Signals route on M1 to M7. Every third M7 track over the block is reserved for
-the SoC buses, so the flow blocks those tracks and derates M7 by a third in
-global routing. M8 and M9 carry the top's grid and are not used by the block.
+the SoC buses. The flow blocks those tracks before global routing, which then
+counts them as lost capacity, so M7 enters global routing derated by a third
+without a further layer adjustment. M8 and M9 carry the top's grid and are not
+used by the block.
 
 The power grid has M1 rails, M5 and M6 straps, straps over the macros down to
 their M4 supply pins, and M7 straps on unreserved tracks, which are the block's
@@ -579,24 +593,27 @@ block's share, measured from its M7 supply pins.
 ---------------------
 
 The measured column is filled in by the synthesis, placement and sign-off runs
-that produce each figure. No figure is entered before its run. Timing is
+that produce each figure, at ``CHIEN_PAR`` = 2: the synthesis and placement of
+flow variant base (the runs table in runs/) and the bench's workload run. No
+figure is entered before its run. Timing is
 closed first, and the cells are then brought to the Vt mix while setup and hold
 still hold at every corner.
 
 ===============================  ==========================  =================
 Figure                           Target or plan              Measured
 ===============================  ==========================  =================
-Cells after synthesis            about 52,000 (plan 65,000)  to be measured
-Standard-cell area               8,600 um2 (plan)            to be measured
-Core outline                     about 210 x 105 um          set at RTL freeze
-Starting utilization             46%                         to be measured
-Setup WNS, slow corner           >= 0                        to be measured
+Cells after synthesis            about 52,000 (plan 65,000)  76,170
+Standard-cell area, placed       8,600 um2 (plan)            10,163 um2
+Core outline                     about 210 x 105 um          229.01 x 114.48 um
+Starting utilization             46%                         46%, 44.7% placed
+Setup WNS, slow corner, placed   >= 0                        +143 ps (ideal clocks)
+Setup WNS, slow corner, routed   >= 0                        to be measured
 Hold WNS, slow and fast corners  >= 0                        to be measured
 SLVT share of cells              at most 28%                 to be measured
 RVT share of cells               at least 30%                to be measured
 Static IR drop per rail          at most 2%                  to be measured
-Cycles per codeword, sustained   at most 320                 to be measured
-Latency, cycles                  68 (limit 70), constant     to be measured
+Cycles per codeword, sustained   at most 320                 320
+Latency, cycles                  68 (limit 70), constant     68, constant
 TT leakage before Vt recovery    recorded                    to be measured
 TT leakage after Vt recovery     recorded                    to be measured
 ===============================  ==========================  =================
