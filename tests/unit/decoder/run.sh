@@ -7,6 +7,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 BUILD=build/decoder
+mkdir -p "$BUILD"
 SOURCES="rtl/gf_pkg.sv rtl/syndrome_unit.sv rtl/key_equation_solver.sv rtl/root_counter.sv
          rtl/chien_forney.sv rtl/output_packer.sv rtl/decode_control.sv
          tests/unit/decoder/clock_gate_model.sv tests/unit/decoder/decoder_chain_tb.sv"
