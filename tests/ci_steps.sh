@@ -31,7 +31,7 @@ signoff_step() {
     "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [[ $status -eq 0 ]] || return 1
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+    grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
 mkdir -p build/ci
