@@ -94,8 +94,28 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/global_place_post.tcl
 # Timing repair waits for cts_post.tcl, which reads the constraints again
 # with the tree built, so that port budgets count from the tree's arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+
+# BUFx12 with the M5 wire model gives a shallower tree than the stock BUFx24.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # Hold is repaired with 15 ps to spare (ps, the Liberty unit), for the gap
 # between placement parasitics and extracted ones.
 export HOLD_SLACK_MARGIN = 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing takes a quarter off every layer (routing_layers.tcl). The M7
+# track blockages already remove the SoC's third of M7, and the router counts
+# them, so that third is the M7 derate and nothing more is taken for it.
+# ASAP7 has no antenna rules, so antenna repair is skipped.
+export SKIP_ANTENNA_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Every empty site gets a filler (the platform's FILL_CELLS in all three
+# flavours), since the layout deck wants filled rows.

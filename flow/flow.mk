@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Synthesis, floorplan and placement targets through ORFS
+# flow.mk  Flow targets through ORFS, synthesis to GDS
 # ============================================================================
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -12,6 +12,14 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/fec_rx/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/fec_rx/$(FLOW_VARIANT)
 FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     = $(FLOW_RESULTS)/6_final.gds
+
+# Vt recovery works on a copy of the routed block in a variant of its own
+VT_VARIANT    = $(FLOW_VARIANT)_vt
+VT_RESULTS    = $(FLOW_WORK)/results/asap7/fec_rx/$(VT_VARIANT)
+VT_ODB        = $(VT_RESULTS)/6_final.odb
+VT_GDS        = $(VT_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Cells the flow may not use
@@ -40,7 +48,9 @@ FLOORPLAN_INPUTS = flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc \
                    flow/reserved_tracks.tcl
 PLACE_INPUTS     = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl \
                    flow/place_picture.py
-CTS_INPUTS       = flow/cts_post.tcl flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
+CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
+ROUTE_INPUTS     = flow/routing_layers.tcl
+VT_INPUTS        = flow/eco_vt.tcl
 
 # A stage reads only the sections of config.mk above the next stage's title
 config_above = $(shell sed '/^\# $(1)/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-16)
@@ -48,6 +58,7 @@ SYNTH_SETTINGS     = $(call config_above,Floorplan)
 FLOORPLAN_SETTINGS = $(call config_above,Placement)
 PLACE_SETTINGS     = $(call config_above,Clock tree)
 CTS_SETTINGS       = $(call config_above,Routing)
+ROUTE_SETTINGS     = $(call config_above,Finishing)
 
 # A stamp holds the settings and the checksums of a stage's inputs. It is
 # rewritten only when they differ, so its time moves only with a change of
@@ -58,13 +69,17 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts FORCE
+.PHONY: synth floorplan place cts grt route final vt FORCE
 FORCE:
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(PLACED_ODB)
 cts:       $(FLOW_RESULTS)/4_cts.odb
+grt:       $(FLOW_RESULTS)/5_1_grt.odb
+route:     $(FLOW_RESULTS)/5_route.odb
+final:     $(FINAL_GDS)
+vt:        $(VT_GDS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -106,3 +121,39 @@ $(FLOW_STAMPS)/cts.stamp: $(PLACED_ODB) FORCE
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.stamp
 	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-cts
+
+# ----------------------------------------------------------------------------
+# Global routing with repair, then detailed routing and fillers
+# ----------------------------------------------------------------------------
+$(FLOW_STAMPS)/route.stamp: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_stamp,$(LAYOUT_DONT_USE) $(ROUTE_SETTINGS),$(ROUTE_INPUTS) $(FLOW_STAMPS)/cts.stamp)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.stamp
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+$(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-finish
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
+
+# ----------------------------------------------------------------------------
+# Vt recovery on the routed block, then its final views and GDS again
+# ----------------------------------------------------------------------------
+# Flavours of one cell share a footprint and pins, so the swap keeps every
+# wire, and only the GDS is streamed again.
+$(FLOW_STAMPS)/vt.stamp: $(FINAL_GDS) FORCE
+	$(call flow_stamp,$(LAYOUT_DONT_USE),$(VT_INPUTS))
+
+$(VT_GDS): $(FLOW_STAMPS)/vt.stamp
+	mkdir -p $(VT_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(VT_RESULTS)/
+	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt
+	cp $(VT_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-6_report
+	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds

@@ -7,10 +7,15 @@ WNS and TNS are setup at the slow corner, hold is the worst hold slack at the
 fast corner, overflow is global-routing overflow and DRC the detailed
 router's count. A dash marks a stage that the run did not reach.
 
-==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
-Date        Run                      Stage        WNS (ps)   TNS     Hold      Overflow  DRC  Area (um2)     Record
-==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
-2026-12-25  base, CHIEN_PAR 3        placement    +140.4     0       -12.3     \-        \-   10,623 cells   2026-12-25-first-synthesis
-==========  =======================  ===========  =========  ======  ========  ========  ===  =============  ===========================
+==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
+Date        Run                      Stage           WNS (ps)   TNS     Hold      Overflow  DRC  Area (um2)     Record
+==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
+2026-12-25  base, CHIEN_PAR 3        placement       +140.4     0       -12.3     \-        \-   10,623         2026-12-25-first-synthesis
+2026-12-25  base, CHIEN_PAR 2        placement       +143.3     0       -11.8     \-        \-   10,163         2026-12-25-first-synthesis
+2026-12-25  base, first tree         clock tree      +97        0       +14.8     \-        \-   \-             2026-12-25-clock-tree
+2026-12-25  base, banks on tree      clock tree      +128       0       +15.0     \-        \-   10,491         2026-12-25-clock-tree
+2026-12-25  base                     global route    +79        0       +15.0     0         \-   10,495         2026-12-25-clock-tree
+==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).
+
