@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/fec_rx.toml
 THREADS ?= 8
 
-.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean
+.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean \
+        vt-mix clock-report reserved-tracks layout-checks layout-self-test
 
 all: place
 
@@ -45,10 +46,36 @@ ci:
 	bash tests/ci_steps.sh
 
 # ------------------------------------------------------------------------------
-# Full sign-off
+# Layout targets that signoff does not measure
 # ------------------------------------------------------------------------------
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+vt-mix: vt
+	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB)
+
+clock-report: vt
+	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS)
+
+reserved-tracks: vt
+	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB)
+
+layout-checks: vt-mix clock-report reserved-tracks
+
+# Each check on a bad case that it builds itself, which it must fail
+layout-self-test: vt
+	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) --self-test
+	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) --corners slow --self-test
+	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) --self-test
+
+# ------------------------------------------------------------------------------
+# Full sign-off: GDS with Vt recovery, signoff, then the project's own checks
+# ------------------------------------------------------------------------------
+# Every step runs, and the target fails if any of them failed.
+signoff: vt
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k layout-checks || status=1; \
+	$(PYTHON) tests/scan/scan_shift.py --odb $(VT_ODB) --report $(FLOW_REPORTS)/scan_chains.txt || status=1; \
+	bash tests/fourstate/run.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

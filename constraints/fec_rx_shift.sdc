@@ -89,4 +89,24 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ----------------------------------------------------------------------------
 # The tester drives clk and ring_clk in phase at 100 MHz, and a chain crosses
 # between them only through a lockup latch, so the two clocks are timed as one
-# synchronous pair here, with no exception.
+# synchronous pair here. Only the functional crossing inputs are excepted (below).
+
+# ----------------------------------------------------------------------------
+# Functional crossing inputs in shift
+# ----------------------------------------------------------------------------
+# scan_en selects SI, so the D inputs of the crossing registers carry nothing
+# while the chains shift, and in use their two clocks are asynchronous. Their
+# hold check from the other clock is dropped, as in the functional mode; the
+# chains' own steps between the clocks, through the lockup latches, stay timed.
+set ring_to_core [get_pins {u_ring_node/u_config/u_request_sync/stage1*/D
+                            u_ring_node/u_status/u_request_sync/stage1*/D
+                            u_ring_node/u_config/cfg_threshold*/D
+                            u_ring_node/u_config/cfg_enable*/D}]
+set core_to_ring [get_pins {u_ring_node/u_config/u_acknowledge_sync/stage1*/D
+                            u_ring_node/u_status/u_acknowledge_sync/stage1*/D
+                            u_ring_node/u_status/copy_*/D}]
+
+# ring words into the core's synchronizers and configuration registers
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+# core acknowledges and counter snapshot into the ring
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring

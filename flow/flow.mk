@@ -20,6 +20,7 @@ VT_VARIANT    = $(FLOW_VARIANT)_vt
 VT_RESULTS    = $(FLOW_WORK)/results/asap7/fec_rx/$(VT_VARIANT)
 VT_ODB        = $(VT_RESULTS)/6_final.odb
 VT_GDS        = $(VT_RESULTS)/6_final.gds
+VT_RECORD     = $(FLOW_WORK)/vt_recovery_$(FLOW_VARIANT).txt
 
 # ----------------------------------------------------------------------------
 # Cells the flow may not use
@@ -52,13 +53,14 @@ CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/fec_rx_flow.sdc const
 ROUTE_INPUTS     = flow/routing_layers.tcl
 VT_INPUTS        = flow/eco_vt.tcl
 
-# A stage reads only the sections of config.mk above the next stage's title
+# A stage reads only the sections of config.mk above the next stage's title;
+# routing, the last stage with settings, reads all of them.
 config_above = $(shell sed '/^\# $(1)/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-16)
 SYNTH_SETTINGS     = $(call config_above,Floorplan)
 FLOORPLAN_SETTINGS = $(call config_above,Placement)
 PLACE_SETTINGS     = $(call config_above,Clock tree)
 CTS_SETTINGS       = $(call config_above,Routing)
-ROUTE_SETTINGS     = $(call config_above,Finishing)
+ROUTE_SETTINGS     = $(shell sha256sum $(FLOW_ROOT)/flow/config.mk | cut -c1-16)
 
 # A stamp holds the settings and the checksums of a stage's inputs. It is
 # rewritten only when they differ, so its time moves only with a change of
@@ -157,3 +159,6 @@ $(VT_GDS): $(FLOW_STAMPS)/vt.stamp
 	cp $(VT_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
+	rm -f $(VT_RECORD)
+	-python3 $(FLOW_ROOT)/tests/vt_mix.py --odb $(FINAL_ODB) --label before --record $(VT_RECORD)
+	-python3 $(FLOW_ROOT)/tests/vt_mix.py --odb $(VT_ODB) --label after --record $(VT_RECORD)

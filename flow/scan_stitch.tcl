@@ -108,14 +108,84 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set order  [concat [lrange $core_flops 0 [expr {$middle - 1}]] $ring_flops \
                        [lrange $core_flops $middle end]]
 
-    # never end on a first synchronizer stage
-    set end [expr {[llength $order] - 1}]
-    for {set i $end} {$i > 0 && [lindex $order $i 4]} {incr i -1} {}
-    if {$i != $end} {
-        set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
-    }
     lappend chains $order
 }
+
+# ----------------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------------
+# A first synchronizer stage may feed its second stage and nothing else, so
+# its scan output goes to that second stage too: the first stage moves to just
+# before its second stage. Where the two lie in different chains, the second
+# stage trades places with the flop after the first stage, which keeps the
+# chain lengths. This also keeps a first stage from ending a chain.
+proc second_stage {name} {
+    set pending [list [[[[ord::get_db_block] findInst $name] findITerm QN] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+        set next {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    return [$inst getName]
+                }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return ""
+}
+
+proc find_flop {chains name} {
+    for {set c 0} {$c < [llength $chains]} {incr c} {
+        set i [lsearch -exact -index 2 [lindex $chains $c] $name]
+        if {$i >= 0} { return [list $c $i] }
+    }
+    return {}
+}
+
+set pairs 0
+foreach flop $flops {
+    if {![lindex $flop 4]} continue
+    set first  [lindex $flop 2]
+    set second [second_stage $first]
+    if {$second eq "" || $second eq $first} continue
+
+    lassign [find_flop $chains $first]  c1 i1
+    lassign [find_flop $chains $second] c2 i2
+    if {$c1 == $c2} {
+        set order [lindex $chains $c1]
+        set entry [lindex $order $i1]
+        set order [lreplace $order $i1 $i1]
+        set i2    [lsearch -exact -index 2 $order $second]
+        lset chains $c1 [linsert $order $i2 $entry]
+    } else {
+        set order_first  [lindex $chains $c1]
+        set order_second [lindex $chains $c2]
+        set successor    [expr {$i1 + 1}]
+        set entry        [lindex $order_second $i2]
+        if {$successor < [llength $order_first]} {
+            lset order_second $i2 [lindex $order_first $successor]
+            lset order_first $successor $entry
+        } else {
+            # first stage ends its chain: the flop before it trades instead
+            lset order_second $i2 [lindex $order_first [expr {$i1 - 1}]]
+            set order_first [concat [lrange $order_first 0 [expr {$i1 - 2}]] \
+                                    [list [lindex $order_first $i1] $entry]]
+        }
+        lset chains $c1 $order_first
+        lset chains $c2 $order_second
+    }
+    incr pairs
+}
+utl::info FLW 913 "scan_stitch: $pairs first synchronizer stages placed before their second stage"
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -183,10 +253,28 @@ for {set c 0} {$c < $chain_count} {incr c} {
         set previous $flop
     }
 
+    # The port keeps the output buffer that the flow gave it, which now takes
+    # the chain's end instead of the constant, so no port meets logic.
     set scan_out [$block findBTerm "scan_out\[$c\]"]
-    set old_net  [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous_net
+    set port_net [$scan_out getNet]
+    set driver   [driver_of $port_net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set last   [$block findInst [lindex $previous 2]]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$c"]
+        set new_net [odb::dbNet_create $block "scan_out_buffer_${c}_y"]
+        $scan_out disconnect
+        $scan_out connect $new_net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        set driver [$buffer findITerm Y]
+        set old_net $port_net
+    } else {
+        set old_net [[[$driver getInst] findITerm A] getNet]
+    }
+    set buffer_input [[$driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous_net
     remove_dead_driver $old_net
 
     lappend report [format "chain %d  %5d flops  ends %s" $c [llength [lindex $chains $c]] [lindex $previous 2]]

@@ -6,9 +6,10 @@ design   = "design.json"
 patience = 4
 
 [files]
+# Netlist from synthesis; layout after Vt recovery
 synth = "build/flow/results/asap7/fec_rx/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/fec_rx/base/6_final.odb"
-gds   = "build/flow/results/asap7/fec_rx/base/6_final.gds"
+odb   = "build/flow/results/asap7/fec_rx/base_vt/6_final.odb"
+gds   = "build/flow/results/asap7/fec_rx/base_vt/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -47,11 +48,53 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between clk and ring_clk"
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_config.request", "u_ring_node.u_config.acknowledge",
+          "u_ring_node.u_status.request", "u_ring_node.u_status.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and snapshot handshakes, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_config.send_value"]
+to     = ["u_ring_node.u_config.cfg_enable", "u_ring_node.u_config.cfg_threshold"]
+reason = "configuration word held by the ring until acknowledged, captured by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_status.hold_corrected", "u_ring_node.u_status.hold_erasures",
+          "u_ring_node.u_status.hold_failed"]
+to     = ["u_ring_node.u_status.copy_corrected", "u_ring_node.u_status.copy_erasures",
+          "u_ring_node.u_status.copy_failed"]
+reason = "counter snapshot held by the core, copied by the ring on the synchronized acknowledge"
+
+# Both resets enter a sync_2ff in every domain that they reach. Test modes get
+# an entry of their own.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each into a two-flop synchronizer per domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["capture"]
+reason = "scan capture keeps the functional reset path, with no bypass, so the resets still reach only the synchronizers"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # ------------------------------------------------------------------------------
 # Port budgets in the modes that the specification's limits leave open
