@@ -594,8 +594,10 @@ block's share, measured from its M7 supply pins.
 
 The measured column is filled in by the synthesis, placement and sign-off runs
 that produce each figure, at ``CHIEN_PAR`` = 2: the synthesis and placement of
-flow variant base (the runs table in runs/) and the bench's workload run. No
-figure is entered before its run. Timing is
+flow variant base (the runs table in runs/), the sign-off runs of the routed
+block before (base1) and after (vt1) Vt recovery, and the bench's workload
+run. No figure is entered before its run. The block is not signed off: run
+vt1 has open items, which the README and the sign-off pending list give. Timing is
 closed first, and the cells are then brought to the Vt mix while setup and hold
 still hold at every corner.
 
@@ -607,13 +609,13 @@ Standard-cell area, placed       8,600 um2 (plan)            10,163 um2
 Core outline                     about 210 x 105 um          229.01 x 114.48 um
 Starting utilization             46%                         46%, 44.7% placed
 Setup WNS, slow corner, placed   >= 0                        +143 ps (ideal clocks)
-Setup WNS, slow corner, routed   >= 0                        to be measured
-Hold WNS, slow and fast corners  >= 0                        to be measured
-SLVT share of cells              at most 28%                 to be measured
-RVT share of cells               at least 30%                to be measured
-Static IR drop per rail          at most 2%                  to be measured
+Setup WNS, routed, every mode    >= 0                        +41 ps (sign-off run vt1)
+Hold WNS, slow and fast corners  >= 0                        +14 ps (sign-off run vt1)
+SLVT share of cells              at most 28%                 31.5% before, 0.7% after recovery
+RVT share of cells               at least 30%                48.7% before, 95.0% after recovery
+Static IR drop per rail          at most 2%                  1.64% (sign-off run vt1)
 Cycles per codeword, sustained   at most 320                 320
 Latency, cycles                  68 (limit 70), constant     68, constant
-TT leakage before Vt recovery    recorded                    to be measured
-TT leakage after Vt recovery     recorded                    to be measured
+TT leakage before Vt recovery    recorded                    0.277 mW of cells, 0.773 mW of banks
+TT leakage after Vt recovery     recorded                    0.018 mW of cells, 0.773 mW of banks
 ===============================  ==========================  =================

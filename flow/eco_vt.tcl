@@ -29,10 +29,13 @@ set rvt_floor  30.0
 # ----------------------------------------------------------------------------
 # Extracted parasitics at both corners
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/7_eco_vt.spef
-write_spef $spef
+# The final report has extracted these wires already. A swap of flavour moves
+# no wire, and extract_parasitics in this session would drop the router's
+# patches from the database written below, so that extraction is read.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+    utl::error FLW 917 "eco_vt: $spef is missing"
+}
 
 # A swap drops the parasitics of the nets on the cell's pins, and the wires
 # stay as they are, so the same extraction is read again after each change.

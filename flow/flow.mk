@@ -153,7 +153,7 @@ $(FLOW_STAMPS)/vt.stamp: $(FINAL_GDS) FORCE
 
 $(VT_GDS): $(FLOW_STAMPS)/vt.stamp
 	mkdir -p $(VT_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(VT_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/1_2_yosys.v $(VT_RESULTS)/
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt
 	cp $(VT_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc

@@ -7,15 +7,20 @@ WNS and TNS are setup at the slow corner, hold is the worst hold slack at the
 fast corner, overflow is global-routing overflow and DRC the detailed
 router's count. A dash marks a stage that the run did not reach.
 
-==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
-Date        Run                      Stage           WNS (ps)   TNS     Hold      Overflow  DRC  Area (um2)     Record
-==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
-2026-12-25  base, CHIEN_PAR 3        placement       +140.4     0       -12.3     \-        \-   10,623         2026-12-25-first-synthesis
-2026-12-25  base, CHIEN_PAR 2        placement       +143.3     0       -11.8     \-        \-   10,163         2026-12-25-first-synthesis
-2026-12-25  base, first tree         clock tree      +97        0       +14.8     \-        \-   \-             2026-12-25-clock-tree
-2026-12-25  base, banks on tree      clock tree      +128       0       +15.0     \-        \-   10,491         2026-12-25-clock-tree
-2026-12-25  base                     global route    +79        0       +15.0     0         \-   10,495         2026-12-25-clock-tree
-==========  =======================  ==============  =========  ======  ========  ========  ===  =============  ===========================
+==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
+Date        Run                    Stage             WNS (ps)  TNS  Hold   Overflow  DRC     Area (um2)  Record
+==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
+2026-12-25  base, CHIEN_PAR 3      placement         +140.4    0    -12.3  \-        \-      10,623      2026-12-25-first-synthesis
+2026-12-25  base, CHIEN_PAR 2      placement         +143.3    0    -11.8  \-        \-      10,163      2026-12-25-first-synthesis
+2026-12-25  base, first tree       clock tree        +97       0    +14.8  \-        \-      \-          2026-12-25-clock-tree
+2026-12-25  base, banks on tree    clock tree        +128      0    +15.0  \-        \-      10,491      2026-12-25-clock-tree
+2026-12-25  base                   global route      +79       0    +15.0  0         \-      10,495      2026-12-25-clock-tree
+2026-12-25  base, sign-off base1   GDS, sign-off     +108      0    -121   0         0       10,405      2026-12-25-signoff
+2026-12-25  base_vt, sign-off vt1  Vt ECO, sign-off  +41       0    +14    0         22,916  10,405      2026-12-25-signoff
+==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).
+From the sign-off runs on, WNS and hold are sign-off's worst over every mode
+and corner (base1's hold miss is in shift mode; its worst functional hold is
++4.8 ps at FF), and DRC is the layout deck's count.
 
