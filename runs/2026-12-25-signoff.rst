@@ -99,6 +99,18 @@ Setup, SS      +108 ps   +41 ps
 Hold, FF       +5 ps     +14 ps
 =============  ========  ========
 
+ECO check
+=========
+
+The corrected ECO (``flow/eco_vt.tcl`` of commit 5df6fa4) was run again on
+the base1 layout, in a scratch variant, and only ``signoff run --only
+routing,electrical`` followed, with a copy of the configuration that points
+at that database. Routing passed with no marker and no pin was over its slew
+limit; the ECO gave back nine drivers of slow edges and ended with the same
+shares (SLVT 0.7%, RVT 95.0%), setup +41 ps at SS and hold +14 ps at FF.
+Only the scan_out port buffers still failed. That database has no GDS and
+no whole sign-off run, so the pending rows of vt1 stay.
+
 Not checked
 ===========
 

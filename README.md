@@ -57,7 +57,9 @@ Open (signoff/pending):
   flow/scan_stitch.tcl; the rebuilt placement passes the scan-shift
   simulation, but the rebuild has not reached sign-off.
 - `routing`, `drc`, `lvs`, `electrical:slew`: caused by the Vt ECO (lost
-  router patches, slower edges), fixed in flow/eco_vt.tcl, not yet rerun.
+  router patches, slower edges), fixed in flow/eco_vt.tcl. A check run of the
+  fixed ECO passed routing and slew, but no GDS or whole sign-off run of it
+  exists yet.
 - RTL freeze is not declared, and the outline is not yet fixed in the flow.
 
 ## Use
