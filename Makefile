@@ -72,7 +72,9 @@ layout-self-test: vt
 signoff: vt
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k layout-checks || status=1; \
+	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) || status=1; \
+	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) || status=1; \
+	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) || status=1; \
 	$(PYTHON) tests/scan/scan_shift.py --odb $(VT_ODB) --report $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	bash tests/fourstate/run.sh || status=1; \
 	exit $$status

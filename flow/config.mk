@@ -118,6 +118,5 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Finishing
 # ----------------------------------------------------------------------------
 # Every empty site gets a filler or decap, since the layout deck wants filled
-# rows. Only the RVT ones are used, as they leak least.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# rows. The platform's FILL_CELLS hold all three flavours, which the filler
+# placer needs: it fills each gap with the implant of its neighbours.

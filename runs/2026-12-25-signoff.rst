@@ -118,3 +118,16 @@ The rebuilt layout with the stitching fixes and the corrected ECO had not
 reached sign-off when this record was written. The layout scripts
 ``tests/clock_report.py`` and ``tests/check_reserved_tracks.py`` passed on the
 vt1 database; the scan-shift simulation ran on the rebuilt placement only.
+
+Rebuild and run full
+====================
+
+The layout was rebuilt from placement with the stitching fixes and the
+corrected ECO (``make vt``), and a whole sign-off run (full) followed. It says
+SIGNOFF OPEN: every check passes but ``rtl``, which stands in the pending
+list. Setup slack is +43 ps and hold +14 ps over every mode and corner, with
+no router or deck marker, IR drop 1.64% and power 47.8 mW. The Vt shares after
+recovery are SLVT 0.8% and RVT 94.6%, with TT cell leakage 0.277 mW before and
+0.020 mW after. The ``rtl`` items come from register names: the synthesized
+netlist names the bits of unpacked arrays by a flattened index, so registers
+pair with the wrong RTL bits, while equiv and gatesim pass.

@@ -190,8 +190,8 @@ def main():
         print("FAIL  " + failure)
 
     if args.self_test:
-        print("self-test: the delayed register failed the skew bound, as it must" if failures
-              else "self-test: the delayed register passed, so the check is broken")
+        print("self-test: the loaded clock leaf failed the bounds, as it must" if failures
+              else "self-test: the loaded clock leaf passed, so the check is broken")
         return 0 if failures else 1
     if not failures:
         print("PASS  port register skew and insertion delay within bounds at " + ", ".join(corners))

@@ -12,55 +12,46 @@ instances sit on one ring, one per PHY port.
 ![fec_rx routed, sign-off run base1](runs/fec_rx_routed.png)
 
 The targets of the requirements and the measured results are listed below,
-from sign-off run vt1 on the routed block after Vt recovery unless the run
-column says otherwise (runs/2026-12-25-signoff.rst).
+from sign-off run full on the rebuilt, routed block after Vt recovery
+(runs/2026-12-25-signoff.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 320 cycles per codeword | 320 | bench run workload |
-| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | every decoding bench run |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +41 ps | vt1, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +14 ps | vt1, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 76,164 synthesized, 75,427 placed | vt1 |
-| Starting utilization, outline about 2:1 | 46% | 46.0%, core 229.01 x 114.48 um | vt1 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.0% | tests/vt_mix.py on vt1's database |
-| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | tests/vt_mix.py |
-| Static IR drop | 2% per rail | 1.64% (11.5 mV) | vt1 |
-| Power, sustained workload | | 47.8 mW, 30.9 mW of it in the banks | vt1 |
-| Port-register skew, clk | 5% of the period | 15 ps | vt1 |
-| Routing and DRC | no marker | 31,865 router and 22,916 deck markers after the Vt ECO; none before it | vt1, base1 |
-| Coverage | 90% of lines and branches | 100% and 100% | vt1 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | vt1 |
+| Target | Limit | Measured |
+|---|---|---|
+| Throughput | 320 cycles per codeword | 320 (bench run workload) |
+| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +43 ps, every mode |
+| Hold at SS and FF, 8 ps | slack at least 0 | +14 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 76,164 synthesized, 75,432 placed |
+| Starting utilization, outline about 2:1 | 46% | 46.0%, core 229.01 x 114.48 um |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.8%, RVT 94.6% (tests/vt_mix.py) |
+| TT leakage of the cells | recorded | 0.277 mW before, 0.020 mW after recovery |
+| Static IR drop | 2% per rail | 1.64% |
+| Power, sustained workload | | 47.8 mW |
+| Routing, DRC, LVS | no marker | 0, 0, pass |
+| Coverage | 90% of lines and branches | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 |
 
 ## Status
 
-The block is **not signed off**: run vt1 says SIGNOFF FAIL, and every failing
-item stands in signoff/pending with its cause. Figures come from commit
-dca8692 and the runs in runs/.
+The block is **not signed off**: run full says SIGNOFF OPEN, with every check
+passing but `rtl`, which stands in signoff/pending. Figures come from the
+commit that adds this line and run full.
 
 Closed:
 - Specification, interface and design review (doc/), the reference model
   (model/) and its tests.
-- The whole RTL at full size, its unit tests (tests/unit/) and the top-level
-  bench (tb/), passing `signoff run --only lock,design,bench,coverage,mutants`
-  with 100% line and branch coverage.
-- Constraints by mode, the flow through routing and GDS, the clock tree with
-  the banks on the register tree, Vt recovery by ECO, the floorplan check, the
-  scan-shift simulation, the four-state reset check, and the scripts for the
-  Vt mix, port-register skew and the reserved M7 tracks.
+- The whole RTL at full size, its unit tests and the top-level bench, with
+  100% coverage and the mutant bars met.
+- Constraints by mode, the flow to GDS with the banks on the register tree,
+  Vt recovery by ECO, and the project's own floorplan, scan-shift, four-state,
+  Vt mix, clock and reserved-track checks, all passing on the final database.
 
-Open (signoff/pending):
+Open:
 - `rtl`: 640 register next states and three list-bank address pins are
-  reported different from the RTL; synthesis merged or renamed 576 registers.
-  Gate simulation and netlist equivalence pass; the cause is not found yet.
-- `crossings` and `electrical:port_buffers`: scan stitching faults, fixed in
-  flow/scan_stitch.tcl; the rebuilt placement passes the scan-shift
-  simulation, but the rebuild has not reached sign-off.
-- `routing`, `drc`, `lvs`, `electrical:slew`: caused by the Vt ECO (lost
-  router patches, slower edges), fixed in flow/eco_vt.tcl. A check run of the
-  fixed ECO passed routing and slew, but no GDS or whole sign-off run of it
-  exists yet.
-- RTL freeze is not declared, and the outline is not yet fixed in the flow.
+  reported different from the RTL. The synthesized netlist names the bits of
+  unpacked arrays by a flattened index, so registers pair with the wrong RTL
+  bits; equiv and gatesim pass. Synthesis must keep the RTL's register names.
+- RTL freeze is not declared, and the outline is not yet fixed as numbers.
 
 ## Use
 
