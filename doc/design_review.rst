@@ -10,8 +10,8 @@ independently of its authors and with only the requirements and the plan at hand
 cases were worked through the plan step by step, its area, pin, timing, clock and power budgets
 were recomputed, and only faults that a case could show were reported. No flow or simulation was
 run for the review. A second reading of the plan gave five further cases (S1 to S5), also
-without running anything. The later changes C1 to C6 were made while the specification was
-written and have not had a separate review; each row names the test or run that covers it.
+without running anything. The later changes C1 to C7 were made while the specification was
+written or the first layout was signed off, and have not had a separate review; each row names the test or run that covers it.
 
 Severity is high where a wrong codeword, flag or register value reaches the ports unnoticed,
 medium where traffic is lost or a path cannot close, and low where only a statement is needed.
@@ -128,3 +128,15 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
      - medium
      - Levels carry 17 bits, so the overshoot stays in range.
      - model slicer test, bench run workload
+   * - C7. Register arrays declared as unpacked arrays. Synthesis took them for memories,
+       widened some to fewer, wider words and named their bits by word and flat bit index
+       (``delta[1][37]``), so the sign-off comparison of the final netlist with the RTL paired
+       registers with the wrong bits: 640 of 4,820 register next states reported different,
+       although the netlist equals the synthesized one and passes the bench.
+     - none
+     - The arrays that synthesis took for memories are packed outside the slicer, and so are
+       the slicer's thresholds, which are read through ``$signed``; synthesis and the comparison
+       then both name a bit by its flat index. The slicer's other arrays kept one word per
+       element and are unchanged. The function is unchanged.
+     - sign-off check rtl on the rebuilt layout; bench, unit tests, four-state run and mutants
+       on the changed RTL

@@ -468,7 +468,26 @@ The outline is a rectangle of about 2:1, sized from the cell estimate at 46%
 starting utilization, where utilization is the area of all instances, macros
 included, over the core area. The outline is fixed at RTL freeze from the
 synthesized area and does not change afterwards. The units lie west to east in
-data-flow order, as sketched below (x in um).
+data-flow order, as sketched below (x in um, from the planned 210 um width).
+
+RTL freeze is declared with the commit that fixes the outline below. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named with the change. The outline comes from the synthesis of the
+frozen RTL in flow variant base (77,199 cells): its instances, after the scan
+swap and with the macros, cover 12,194.6 um2, so 46% starting utilization
+gives a core of 26,484 um2, 230.15 x 115.07 um at 2:1. The height is rounded
+to the nearest multiple of 2.16 um (8 rows and 45 M4 tracks, so that a bank
+flush with the north edge has its pins on tracks), and the width to the
+placement site that keeps the area.
+
+=====================  =========================================
+Item                   Fixed at RTL freeze
+=====================  =========================================
+Core                   231.336 x 114.480 um, origin (2.16, 2.16)
+Die                    235.656 x 118.800 um, core margin 2.16 um
+Starting utilization   46.0%
+Aspect, width:height   1.98:1
+=====================  =========================================
 
 ::
 

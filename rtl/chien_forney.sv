@@ -150,8 +150,8 @@ module chien_forney
   // Coefficient registers with X^-34 folded into the evaluator
   // ==========================================================================
 
-  gf_t locator   [LAMBDA_COEFFS];
-  gf_t evaluator [OMEGA_COEFFS];
+  gf_t [LAMBDA_COEFFS-1:0] locator;
+  gf_t [OMEGA_COEFFS-1:0]  evaluator;
 
   for (genvar j = 0; j < LAMBDA_COEFFS; j++) begin : g_locator
     localparam gf_t PRELOAD = gf_alpha(-j * LAST_LOCATOR);
@@ -183,7 +183,7 @@ module chien_forney
   // Lanes: sums, division by the odd part through a^1022
   // ==========================================================================
 
-  gf_t error_value [CHIEN_PAR];
+  gf_t [CHIEN_PAR-1:0] error_value;
 
   for (genvar q = 0; q < CHIEN_PAR; q++) begin : g_lane
     gf_t locator_term   [LAMBDA_COEFFS];
@@ -264,15 +264,15 @@ module chien_forney
   // Word assembly and correction
   // ==========================================================================
 
-  gf_t history [HISTORY][CHIEN_PAR];
+  gf_t [HISTORY*CHIEN_PAR-1:0] history;  // step h, lane q at h*CHIEN_PAR + q
   gf_t window_symbol [WINDOW];
   gf_t error_word [WORD_SYMBOLS];
 
   always_ff @(posedge gated_clk) begin
     for (int q = 0; q < CHIEN_PAR; q++) begin
-      history[0][q] <= error_value[q];
+      history[q] <= error_value[q];
       for (int h = 1; h < HISTORY; h++) begin
-        history[h][q] <= history[h-1][q];
+        history[h*CHIEN_PAR + q] <= history[(h-1)*CHIEN_PAR + q];
       end
     end
   end
@@ -281,7 +281,7 @@ module chien_forney
   always_comb begin
     for (int h = 0; h < HISTORY; h++) begin
       for (int q = 0; q < CHIEN_PAR; q++) begin
-        window_symbol[(HISTORY - 1 - h) * CHIEN_PAR + q] = history[h][q];
+        window_symbol[(HISTORY - 1 - h) * CHIEN_PAR + q] = history[h*CHIEN_PAR + q];
       end
     end
     for (int q = 0; q < CHIEN_PAR; q++) begin

@@ -35,9 +35,9 @@ module erasure_list_buffer (
   // Entry j is written to bank j mod 2 and read back from it one cycle
   // later. Consecutive entries alternate banks, so a bank never sees a
   // write and a read in the same cycle.
-  logic        bank_ce   [2];
-  logic        bank_we   [2];
-  logic [5:0]  bank_addr [2];
+  logic [1:0]       bank_ce;
+  logic [1:0]       bank_we;
+  logic [1:0][5:0]  bank_addr;
   logic [20:0] bank_wdata;
   logic [20:0] bank_rdata [2];
 

@@ -77,9 +77,9 @@ module erasure_marker (
   // entry of equal reliability. A non-candidate compares as "behind all".
   // Symbol 0 ignores the old entries, which clears the list for a new
   // codeword and for one that restarts after an abandon.
-  logic             list_valid [DEPTH];
-  logic [9:0]       list_x     [DEPTH];
-  logic [5:0]       list_rel   [DEPTH];
+  logic [DEPTH-1:0]        list_valid;
+  logic [DEPTH-1:0][9:0]   list_x;
+  logic [DEPTH-1:0][5:0]   list_rel;
 
   logic [DEPTH-1:0] keep;
   logic [DEPTH-1:0] ahead_of_a;
@@ -159,7 +159,7 @@ module erasure_marker (
   // Takes the final list at the last symbol and holds it one cycle. It is
   // then rotated by one entry a cycle while entry 0 goes to the list banks.
   // Empty entries are zero.
-  logic [20:0] drain [DEPTH];
+  logic [DEPTH-1:0][20:0] drain;
   logic        last_seen;
 
   always_ff @(posedge clk) begin

@@ -63,9 +63,9 @@ module key_equation_solver
   // Element registers (gated clock)
   // ==========================================================================
 
-  gf_t delta       [ELEMENTS];
+  gf_t [ELEMENTS-1:0] delta;
   gf_t delta_above [ELEMENTS];
-  gf_t theta       [ELEMENTS];
+  gf_t [ELEMENTS-1:0] theta;
   gf_t delta_next  [ELEMENTS];
 
   logic       erasure_phase;

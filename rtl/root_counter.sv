@@ -54,7 +54,7 @@ module root_counter
   // ==========================================================================
 
   // the registers are cleared after the last step so the lane trees stay quiet
-  gf_t coefficient [COEFFS];
+  gf_t [COEFFS-1:0] coefficient;
 
   for (genvar j = 0; j < COEFFS; j++) begin : g_coefficient
     localparam gf_t PRELOAD = gf_alpha(-j * LAST_LOCATOR);
@@ -75,7 +75,7 @@ module root_counter
   // Lane sums, position p*ROOT_PAR + q
   // ==========================================================================
 
-  gf_t lane_sum [ROOT_PAR];
+  gf_t [ROOT_PAR-1:0] lane_sum;
 
   for (genvar q = 0; q < ROOT_PAR; q++) begin : g_lane
     gf_t term [COEFFS];
@@ -102,7 +102,7 @@ module root_counter
   // Zero flags counted in groups of six lanes
   // ==========================================================================
 
-  logic [2:0] group_count [GROUPS];
+  logic [GROUPS-1:0][2:0] group_count;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_LANES;

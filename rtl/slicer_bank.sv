@@ -79,7 +79,7 @@ module slicer_bank (
   // run of -128 samples, so the levels carry a ninth integer bit and the
   // thresholds can reach -129.
   logic signed [16:0] level      [LEVELS];
-  logic signed [8:0]  threshold  [THRESHOLDS];
+  logic [THRESHOLDS-1:0][8:0] threshold;  // two's complement, read through $signed
   logic signed [19:0] sum_low    [LEVELS];
   logic signed [19:0] sum_high   [LEVELS];
   logic signed [24:0] level_sum  [LEVELS];
@@ -141,8 +141,8 @@ module slicer_bank (
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int index = 0; index < THRESHOLDS; index++) begin
-        rising[lane][index]   = 10'(sample[lane]) - 10'(threshold[index]);
-        falling[lane][index]  = 10'(threshold[index]) - 10'(sample[lane]);
+        rising[lane][index]   = 10'(sample[lane]) - 10'($signed(threshold[index]));
+        falling[lane][index]  = 10'($signed(threshold[index])) - 10'(sample[lane]);
         above[lane][index]    = ~rising[lane][index][9];
         distance[lane][index] = above[lane][index] ? rising[lane][index][5:0] : falling[lane][index][5:0];
         far[lane][index]      = above[lane][index] ? (rising[lane][index][8:6] != 3'd0) : (falling[lane][index][8:6] != 3'd0);

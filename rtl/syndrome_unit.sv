@@ -18,8 +18,8 @@ module syndrome_unit
 
   localparam int SYNDROME_COUNT = 34;
 
-  gf_t accumulator [SYNDROME_COUNT];
-  gf_t held        [SYNDROME_COUNT];
+  gf_t [SYNDROME_COUNT-1:0] accumulator;
+  gf_t [SYNDROME_COUNT-1:0] held;
   logic last_delayed;
 
   // ==========================================================================

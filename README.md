@@ -47,11 +47,17 @@ Closed:
   Vt mix, clock and reserved-track checks, all passing on the final database.
 
 Open:
-- `rtl`: 640 register next states and three list-bank address pins are
-  reported different from the RTL. The synthesized netlist names the bits of
-  unpacked arrays by a flattened index, so registers pair with the wrong RTL
-  bits; equiv and gatesim pass. Synthesis must keep the RTL's register names.
-- RTL freeze is not declared, and the outline is not yet fixed as numbers.
+- `rtl`: in run full, 640 register next states and three list-bank address
+  pins were reported different from the RTL. Synthesis took unpacked register
+  arrays for memories and named their bits by a widened word, so registers
+  paired with the wrong RTL bits; equiv and gatesim passed. The arrays are now
+  packed (design review, C7) and the block is being rebuilt; the figures above
+  are still those of run full.
+
+RTL freeze is declared with the commit that adds this line: later RTL changes
+need a reason from a report, a review or a failing test. The outline is fixed
+at core 231.336 x 114.480 um, die 235.656 x 118.800 um, 46.0% starting
+utilization (specification, section 10.1).
 
 ## Use
 
