@@ -6,6 +6,9 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/fec_rx.toml
 THREADS ?= 8
+# Extra arguments of the whole sign-off run, e.g. SIGNOFF_FLAGS=--record after
+# a change that moves the main figures of runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean \
         vt-mix clock-report reserved-tracks layout-checks layout-self-test
@@ -71,7 +74,7 @@ layout-self-test: vt
 # Every step runs, and the target fails if any of them failed.
 signoff: vt
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) || status=1; \
 	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) || status=1; \
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) || status=1; \
