@@ -148,8 +148,9 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
 # ----------------------------------------------------------------------------
 # Flavours of one cell share a footprint and pins, so the swap keeps every
 # wire, and only the GDS is streamed again.
+# The route stamp stands for everything upstream of the routed block.
 $(FLOW_STAMPS)/vt.stamp: $(FINAL_GDS) FORCE
-	$(call flow_stamp,$(LAYOUT_DONT_USE),$(VT_INPUTS))
+	$(call flow_stamp,$(LAYOUT_DONT_USE),$(VT_INPUTS) $(FLOW_STAMPS)/route.stamp)
 
 $(VT_GDS): $(FLOW_STAMPS)/vt.stamp
 	mkdir -p $(VT_RESULTS)
