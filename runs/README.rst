@@ -18,6 +18,7 @@ Date        Run                    Stage             WNS (ps)  TNS  Hold   Overf
 2026-12-25  base, sign-off base1   GDS, sign-off     +108      0    -121   0         0       10,405      2026-12-25-signoff
 2026-12-25  base_vt, sign-off vt1  Vt ECO, sign-off  +41       0    +14    0         22,916  10,405      2026-12-25-signoff
 2026-12-25  rebuild, run full      Vt ECO, sign-off  +43       0    +14    0         0       10,405      2026-12-25-signoff
+2026-12-25  frozen RTL, run full2  Vt ECO, sign-off  +41       0    +9     0         0       10,483      2026-12-25-freeze-signoff
 ==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).

@@ -9,55 +9,64 @@ at one codeword every 320 cycles, with a constant latency of 68 cycles.
 A 100 MHz register ring carries its configuration and counters. Four
 instances sit on one ring, one per PHY port.
 
-![fec_rx routed, sign-off run base1](runs/fec_rx_routed.png)
+![fec_rx routed after Vt recovery, sign-off run full2](runs/fec_rx_routed.png)
 
 The targets of the requirements and the measured results are listed below,
-from sign-off run full on the rebuilt, routed block after Vt recovery
-(runs/2026-12-25-signoff.rst).
+from sign-off run full2 on the block rebuilt from the frozen RTL, routed and
+after Vt recovery (runs/2026-12-25-freeze-signoff.rst), run at commit efce0aa.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 320 cycles per codeword | 320 (bench run workload) |
 | Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +43 ps, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +14 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 76,164 synthesized, 75,432 placed |
-| Starting utilization, outline about 2:1 | 46% | 46.0%, core 229.01 x 114.48 um |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.8%, RVT 94.6% (tests/vt_mix.py) |
-| TT leakage of the cells | recorded | 0.277 mW before, 0.020 mW after recovery |
-| Static IR drop | 2% per rail | 1.64% |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +41 ps, every mode |
+| Hold at SS and FF, 8 ps | slack at least 0 | +9 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 77,193 synthesized, 76,055 placed |
+| Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.4% (tests/vt_mix.py) |
+| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery |
+| Static IR drop | 2% per rail | 1.66% |
 | Power, sustained workload | | 47.8 mW |
 | Routing, DRC, LVS | no marker | 0, 0, pass |
+| Data slew | 0.32 ns | 0.331 ns at FF, 19 pins (**miss**) |
+| Clock slew | 60 ps | 60.9 ps at TT, 1 pin (**miss**) |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors listed below) |
 
 ## Status
 
-The block is **not signed off**: run full says SIGNOFF OPEN, with every check
-passing but `rtl`, which stands in signoff/pending. Figures come from the
-commit that adds this line and run full.
+The block is **not signed off**: run full2 says SIGNOFF FAIL only because
+the two `rtl` pending rows had nothing left under them (they are removed);
+with the pending list of this commit its misses are the two below, which
+stand in signoff/pending. Figures come from run full2.
 
 Closed:
 - Specification, interface and design review (doc/), the reference model
   (model/) and its tests.
 - The whole RTL at full size, its unit tests and the top-level bench, with
-  100% coverage and the mutant bars met.
+  100% coverage and the mutant bars met; coverage and mutants run in CI.
+- `rtl`: the final netlist matches the RTL (all items pass in run full2;
+  767 of 16,718 compare points rest on random cycles, as the check notes).
+  The register arrays that synthesis took for memories are packed (design
+  review, C7).
 - Constraints by mode, the flow to GDS with the banks on the register tree,
   Vt recovery by ECO, and the project's own floorplan, scan-shift, four-state,
   Vt mix, clock and reserved-track checks, all passing on the final database.
 
 Open:
-- `rtl`: in run full, 640 register next states and three list-bank address
-  pins were reported different from the RTL. Synthesis took unpacked register
-  arrays for memories and named their bits by a widened word, so registers
-  paired with the wrong RTL bits; equiv and gatesim passed. The arrays are now
-  packed (design review, C7) and the block is being rebuilt; the figures above
-  are still those of run full.
+- `electrical` slew at FF: 19 load pins of one 97-load net in the Chien
+  array reach 0.331 ns against 0.32 ns (the wire's resistance, not its
+  driver).
+- `clocks` slew at TT: one register clock pin at 60.9 ps against 60 ps.
+- Two control mutants survive the bench: 94 (`stat_valid` stuck at 1) and
+  109 (the decision's test of the root count against the locator's degree
+  removed, leaving the length test and roots against L). 109 needs a codeword
+  whose root count equals L while the degree differs; the bench has none yet.
 
-RTL freeze is declared with the commit that adds this line: later RTL changes
-need a reason from a report, a review or a failing test. The outline is fixed
-at core 231.336 x 114.480 um, die 235.656 x 118.800 um, 46.0% starting
-utilization (specification, section 10.1).
+RTL freeze is declared as of commit 92686d1: later RTL changes need a reason
+from a report, a review or a failing test. The outline is fixed at core
+231.336 x 114.480 um, die 235.656 x 118.800 um, 46.0% starting utilization
+(specification, section 10.1).
 
 ## Use
 
