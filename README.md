@@ -58,10 +58,19 @@ Open:
   array reach 0.331 ns against 0.32 ns (the wire's resistance, not its
   driver).
 - `clocks` slew at TT: one register clock pin at 60.9 ps against 60 ps.
-- Two control mutants survive the bench: 94 (`stat_valid` stuck at 1) and
-  109 (the decision's test of the root count against the locator's degree
-  removed, leaving the length test and roots against L). 109 needs a codeword
-  whose root count equals L while the degree differs; the bench has none yet.
+
+Known weaknesses:
+- Two control mutants survive the bench (18 of 20 caught, bar 14) and are
+  argued equivalent, not proved by a tool. Mutant 94 (`stat_valid` stuck at
+  1) only lets the counters add zeros, because the status fields are zero
+  whenever `stat_valid` is low. Mutant 109 removes the decision's test of the
+  root count against the locator's degree: once the length test passes the
+  degree is at most L and the root count at most the degree, so the test of
+  the root count against L covers it. The model test of the decision rules
+  checks this bound on 340 patterns beyond correction, and a scratch sweep of
+  560,000 patterns found no codeword that only this test flags. With
+  `scan_mode` held high during a decode the solver keeps iterating; that case
+  has no specified port behaviour and was not simulated.
 
 RTL freeze is declared as of commit 92686d1: later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at core
