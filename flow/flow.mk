@@ -51,7 +51,7 @@ PLACE_INPUTS     = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_re
                    flow/place_picture.py
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
 ROUTE_INPUTS     = flow/routing_layers.tcl
-VT_INPUTS        = flow/eco_vt.tcl
+VT_INPUTS        = flow/eco_vt.tcl flow/eco_slew.tcl
 
 # A stage reads only the sections of config.mk above the next stage's title;
 # routing, the last stage with settings, reads all of them.
@@ -144,10 +144,10 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
 
 # ----------------------------------------------------------------------------
-# Vt recovery on the routed block, then its final views and GDS again
+# Vt recovery and slew repair on the routed block, then final views and GDS
 # ----------------------------------------------------------------------------
-# Flavours of one cell share a footprint and pins, so the swap keeps every
-# wire, and only the GDS is streamed again.
+# Flavours of one cell share a footprint and pins, so the Vt swaps keep every
+# wire. The slew repair then adds a few buffers and routes only their nets.
 # The route stamp stands for everything upstream of the routed block.
 $(FLOW_STAMPS)/vt.stamp: $(FINAL_GDS) FORCE
 	$(call flow_stamp,$(LAYOUT_DONT_USE),$(VT_INPUTS) $(FLOW_STAMPS)/route.stamp)
@@ -158,6 +158,8 @@ $(VT_GDS): $(FLOW_STAMPS)/vt.stamp
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt
 	cp $(VT_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_slew
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
 	rm -f $(VT_RECORD)
