@@ -473,8 +473,9 @@ data-flow order, as sketched below (x in um, from the planned 210 um width).
 RTL freeze is declared with the commit that fixes the outline below. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, named with the change. The outline comes from the synthesis of the
-frozen RTL in flow variant base (77,199 cells): its instances, after the scan
-swap and with the macros, cover 12,194.6 um2, so 46% starting utilization
+frozen RTL in flow variant base (77,193 cells and the six banks). Its
+instances, after the scan swap and with the banks, cover 12,194.6 um2, so
+46% starting utilization
 gives a core of 26,484 um2, 230.15 x 115.07 um at 2:1. The height is rounded
 to the nearest multiple of 2.16 um (8 rows and 45 M4 tracks, so that a bank
 flush with the north edge has its pins on tracks), and the width to the
@@ -611,28 +612,26 @@ block's share, measured from its M7 supply pins.
 11.5 Measured results
 ---------------------
 
-The measured column is filled in by the synthesis, placement and sign-off runs
-that produce each figure, at ``CHIEN_PAR`` = 2: the synthesis and placement of
-flow variant base (the runs table in runs/), the sign-off runs of the routed
-block before (base1) and after (vt1) Vt recovery, and the bench's workload
-run. No figure is entered before its run. The block is not signed off: run
-vt1 has open items, which the README and the sign-off pending list give. Timing is
-closed first, and the cells are then brought to the Vt mix while setup and hold
-still hold at every corner.
+The measured column is filled in by the runs that produce each figure, at
+``CHIEN_PAR`` = 2 and on the frozen RTL: the synthesis and placement of flow
+variant base (the runs table in runs/), sign-off run full4 of the routed
+block after Vt recovery and slew repair, and the bench's workload run. No
+figure is entered before its run. Timing is closed first, and the cells are
+then brought to the Vt mix while setup and hold still hold at every corner.
 
 ===============================  ==========================  =================
 Figure                           Target or plan              Measured
 ===============================  ==========================  =================
-Cells after synthesis            about 52,000 (plan 65,000)  76,170
-Standard-cell area, placed       8,600 um2 (plan)            10,163 um2
-Core outline                     about 210 x 105 um          229.01 x 114.48 um
-Starting utilization             46%                         46%, 44.7% placed
-Setup WNS, slow corner, placed   >= 0                        +143 ps (ideal clocks)
-Setup WNS, routed, every mode    >= 0                        +41 ps (sign-off run vt1)
-Hold WNS, slow and fast corners  >= 0                        +14 ps (sign-off run vt1)
+Cells after synthesis            about 52,000 (plan 65,000)  77,193
+Standard-cell area, placed       8,600 um2 (plan)            10,242 um2
+Core outline                     about 210 x 105 um          231.336 x 114.480 um
+Starting utilization             46%                         46.0%, 44.6% placed
+Setup WNS, slow corner, placed   >= 0                        +137 ps (ideal clocks)
+Setup WNS, routed, every mode    >= 0                        +41 ps (run full4)
+Hold WNS, slow and fast corners  >= 0                        +9 ps (run full4)
 SLVT share of cells              at most 28%                 31.5% before, 0.7% after recovery
-RVT share of cells               at least 30%                48.7% before, 95.0% after recovery
-Static IR drop per rail          at most 2%                  1.64% (sign-off run vt1)
+RVT share of cells               at least 30%                48.4% before, 95.4% after recovery
+Static IR drop per rail          at most 2%                  1.66% (run full4)
 Cycles per codeword, sustained   at most 320                 320
 Latency, cycles                  68 (limit 70), constant     68, constant
 TT leakage before Vt recovery    recorded                    0.277 mW of cells, 0.773 mW of banks
