@@ -62,3 +62,16 @@ Figures of full4 (report.json, equal to full3's): setup +40.8 ps, hold
 76,063 placed cells, wire 414.0 mm, 0 router and 0 deck markers, IR drop
 1.66% and power 47.8 mW. The record check of full3 found the figures within
 2% of full2's.
+
+Release run
+===========
+
+``make signoff`` on a clean clone of commit f8e03c2 with an empty build
+folder rebuilt the block from synthesis to GDS and ran the sign-off and the
+project checks in 102 minutes at 8 threads. The detailed router gave the
+same 413,924 um and 762,135 vias as the working build. Signoff said SIGNOFF
+PASS with 29 checks passed, record among them, and its figures equal full4's
+(setup +40.8 ps, hold +9.0 ps, 47.84 mW, 413,986 um). The project checks
+passed. Its log printed one expected FAIL line, the Vt mix of the routed
+block before recovery (SLVT 31.5%), which the Vt stage records for the
+leakage comparison. The final Vt mix passed.

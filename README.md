@@ -60,11 +60,14 @@ Closed:
   own floorplan, scan-shift, four-state, Vt mix, clock and reserved-track
   checks.
 
-Open:
-- Run full4 was made in the working checkout, where every stage from
-  synthesis on had rerun for the frozen RTL; a rebuild of it from a clean
-  checkout into an empty build folder had not finished when this was
-  written.
+Release run: `make signoff` on a clean clone of commit f8e03c2, into an
+empty build folder, rebuilt the block from synthesis to GDS in 102 minutes
+(8 threads) and said SIGNOFF PASS with 29 checks passed, record included
+(its figures within 2% of runs/signoff.csv); its project checks passed too.
+Its detailed routing gave the same wire length and via count as run full4's.
+CI (`.ci/run`) passed on a clean clone of the same commit in 20 minutes.
+
+Open: nothing in signoff/pending.
 
 Known weaknesses:
 - Two control mutants survive the bench (18 of 20 caught, bar 14) and are
