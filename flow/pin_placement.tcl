@@ -6,7 +6,9 @@ set block   [ord::get_db_block]
 set die     [$block getDieArea]
 set width   [ord::dbu_to_microns [$die dx]]
 set height  [ord::dbu_to_microns [$die dy]]
-set bank_height 21.6
+# Height of the symbol banks in the east corners, from their master as the
+# macro placement takes it
+set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_128x64] getHeight]]
 
 # Spreads ports evenly from one point to another along an edge, each on the
 # nearest track of its layer (M4 across the west and east edges, M5 across
