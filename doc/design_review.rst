@@ -11,7 +11,10 @@ cases were worked through the plan step by step, its area, pin, timing, clock an
 were recomputed, and only faults that a case could show were reported. No flow or simulation was
 run for the review. A second reading of the plan gave five further cases (S1 to S5), also
 without running anything. The later changes C1 to C7 were made while the specification was
-written or the first layout was signed off, and have not had a separate review; each row names the test or run that covers it.
+written or the first layout was signed off; each row names the test or run that covers it.
+After the first sign-off, C1 to C7 and the fixes of S1 to S5 were read once more against the
+requirements, the specification, the interface and the RTL. That reading found the two faults
+L1 and L2 in the counter read path, and nothing else.
 
 Severity is high where a wrong codeword, flag or register value reaches the ports unnoticed,
 medium where traffic is lost or a path cannot close, and low where only a statement is needed.
@@ -140,3 +143,24 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
        element and are unchanged. The function is unchanged.
      - sign-off check rtl on the rebuilt layout; bench, unit tests, four-state run and mutants
        on the changed RTL
+   * - L1. Torn counter read across a reset. CORRECTED holds 0x0000_0180. Byte 0 reads 0x80
+       and captures the upper bytes, then ``rst_n`` falls and the ring view of the core reset
+       clears the capture, or ``ring_rst_n`` alone does. Bytes 1 to 3 read afterwards return 0,
+       and the master assembles 0x0000_0080, which the counter never held.
+     - high
+     - Each counter has a capture-valid flag, set by a byte 0 read and cleared by either reset,
+       and no capture is valid during the ring view of the core reset. A byte 1 to 3 read
+       without a valid capture is not served (op unchanged), and the master starts again at
+       byte 0.
+     - unit tests ring_capture and ring_capture_jitter (each reset alone between the byte 0
+       and byte 1 reads, the 0x180 case), bench run counter_read, model ring tests
+   * - L2. Snapshot hold register rewritten during a core reset. The core reset clears the
+       acknowledge while the synchronized request is still high, so the capture fires again
+       and loads the counters' reset values less than 1 ns before the ring samples the hold
+       register. The copy can mix old and new bits (ERASURES 0x0F copied as 0x05).
+     - high
+     - The capture is gated with the core reset, so the hold register keeps its value from
+       the acknowledge until the ring drops the request.
+     - unit tests status_sync and status_sync_drift (a core reset falling in each cycle from
+       the acknowledge's rise to the request's fall, hold register unchanged), bench run
+       counter_read

@@ -46,8 +46,21 @@ Port                   Dir  Width  Edge   Clock         Timing and use
 ``scan_out``           out  8      south  shift         5 ns output delay, scan shift only
 =====================  ===  =====  =====  ============  ==============
 
-In functional operation ``scan_en`` and ``scan_mode`` must be 0, and
+In functional operation ``scan_en`` and ``scan_mode`` must be held at 0, and
 ``scan_out`` carries no information. Before scan insertion ``scan_out`` is 0.
+The block does not detect either input being high outside the scan modes, and
+its outputs are then not specified:
+
+* ``scan_mode`` = 1 holds the clock gates of the key-equation solver and the
+  Chien-Forney unit open, so their registers load in every cycle. Words,
+  uncorrectable flags and counter figures of codewords that are in those units
+  while it is high are not defined. The slicer, framing, buffers and the ring
+  are not gated and keep working.
+* ``scan_en`` = 1 turns every scan flip-flop into a shift register stage, so
+  every register of the block is undefined.
+
+After either input has been high in functional operation, a core reset and a
+ring reset with both inputs at 0 return the block to the state of section 3.2.
 
 3 Clocks and resets
 ===================
@@ -93,7 +106,8 @@ of the core reset below. The effect of each reset is listed below.
      - 0 while the ring view of the core reset is active
      - 0
    * - Ring requests
-     - Acted on. Counter bytes read 0, CONFIG writes are stored
+     - Acted on. Counter byte 0 reads 0, bytes 1 to 3 are not served
+       (section 7.3), CONFIG writes are stored
      - Forwarded unchanged, not acted on
    * - Configuration handshake
      - Core half cleared. The ring drops its request and marks a resend
@@ -131,9 +145,11 @@ sampled at E3 are those present between E2 and E3.
        sampled at E3 are the first accepted, so a valid cycle with
        ``rx_cw_start`` = 1 sampled at E3 starts a codeword.
    * - ``rst_n``, ring view
-     - The same rules apply on ``ring_clk`` edges. Counter reads sampled after
-       E3 of the fall return 0 in every byte. From E3 after the rise, the ring
-       sends CONFIG again and restarts the snapshots.
+     - The same rules apply on ``ring_clk`` edges. Counter reads sampled at
+       E3 of the fall and later return 0 in byte 0 and leave bytes 1 to 3 not
+       served (section 7.3), and every capture is cleared at E3. From E3 after
+       the rise, reads are served again, and the ring sends CONFIG again and
+       restarts the snapshots.
    * - ``ring_rst_n`` falls
      - The ring reset is active from E2 of ``ring_clk``. A word sampled at E2
        is still acted on. Words sampled at E3 and later are forwarded
@@ -254,7 +270,8 @@ from ``ring_in`` and ``ring_in_valid`` in cycle n. This holds in every cycle,
 in ring reset too.
 
 The node acts on a word only when ``ring_in_valid`` = 1, op is 01 or 10, the
-node field equals ``ring_node_id``, and the ring domain is not in reset. It
+node field equals ``ring_node_id``, the ring domain is not in reset, and the
+word is not a counter byte 1 to 3 read without a valid capture (section 7.3). It
 then sends the word on with op = 11 and the data field replaced by the
 register's value, after the write for a write request. The node and address
 fields are never changed. Every other word is sent on unchanged, including
@@ -273,8 +290,9 @@ adds one ring cycle, so a word returns to the master four ring cycles after it
 left, plus the master's own registers. A request is answered by the instance
 whose node number it carries, wherever it sits on the chain, and the response
 passes the other instances unchanged, whether they are in reset or not. A
-request whose instance is in ring reset returns with op still 01 or 10, which
-tells the master that it was not served. The node numbers must differ. With
+request whose instance is in ring reset, and a counter byte 1 to 3 read
+without a valid capture, return with op still 01 or 10, which tells the master
+that the request was not served. The node numbers must differ. With
 two equal numbers only the first instance on the chain would act.
 
 7 Registers
@@ -327,10 +345,19 @@ a core reset add nothing.
 
 Reads are answered from copies of the counters in the ring domain. A read of
 byte 0 of a counter (0x4, 0x8 or 0xC) captures all 32 bits of that counter's
-copy into its own capture register and returns byte 0. A read of byte 1, 2 or
-3 returns that byte of the capture register, so a master reads byte 0 first
-and then bytes 1 to 3 to get one consistent value. The capture registers are
-cleared by the ring reset and by the ring view of the core reset.
+copy into its own capture register, marks that capture valid and returns
+byte 0. A read of byte 1, 2 or 3 returns that byte of the capture register, so
+a master reads byte 0 first and then bytes 1 to 3 to get one consistent value.
+The capture registers are cleared, and every capture is marked not valid, by
+the ring reset and by the ring view of the core reset (section 3.3 gives the
+edges). While the ring view of the core reset is active no capture is valid.
+
+A read of byte 1, 2 or 3 whose capture is not valid is not served: the word
+goes on unchanged, with op still 10 (01 for a write to that address), like a
+request in ring reset. A reset between the byte 0 read and a byte 1 to 3 read
+therefore never returns bytes of two different values. The master tells the
+unserved word by its op and starts the read again at byte 0. Byte 1 to 3 reads
+repeated after one byte 0 read return the same capture.
 
 8 Crossings
 ===========
@@ -362,6 +389,11 @@ at one instant no more than 1 us before the read request reached the node,
 except after a reset (section 9). The three counters of one snapshot belong to
 the same core cycle, but each byte-0 read captures the copy current at that
 read.
+
+The core copies its counters into the hold register only outside the core
+reset. The hold register therefore keeps its value from the acknowledge until
+the ring drops the request, also when a core reset clears the acknowledge in
+between, so the ring never copies a hold register that is changing.
 
 9 Outcome of colliding requests
 ===============================
@@ -401,8 +433,18 @@ resource is listed below.
      - The read returns the value before or after the update, never a mix of
        the two, because all 32 bits are captured in one ring cycle.
    * - Counter read during a core reset
-     - Every counter byte reads 0 in reads sampled after E3 of the ring view
-       of the fall, until a codeword decoded after the release is counted.
+     - Byte 0 reads 0 and bytes 1 to 3 are not served in reads sampled at E3
+       of the ring view of the fall and later. After E3 of the ring view of
+       the rise, a read from byte 0 returns 0 in every byte until a codeword
+       decoded after the release is counted.
+   * - Core reset or ring reset between a byte 0 read and a byte 1 to 3 read
+     - The reset clears the capture and marks it not valid. The byte 1 to 3
+       read is not served (op unchanged), and the master starts again at
+       byte 0. No read returns bytes of two different values.
+   * - Core reset while the ring copies the snapshot
+     - The hold register does not change in the core reset, so the copy is
+       the value captured before it. The ring view of the reset then clears
+       the copies.
    * - Counter read soon after a ring reset alone
      - Bytes read 0 until the first snapshot after the release has arrived,
        within 1 us. Reads then return the core counters, which kept counting

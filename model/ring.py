@@ -31,19 +31,26 @@ class RingNode:
         self.node_id = node_id
         self.core = core
         self.in_reset = False
+        self.in_core_reset = False
         self.reset()
 
     def reset(self):
         self.config = CONFIG_RESET
         self.copies = {name: 0 for name in COUNTER_BASES.values()}
         self.captured = {name: 0 for name in COUNTER_BASES.values()}
+        self.captured_valid = {name: False for name in COUNTER_BASES.values()}
         self._send_config()
 
+    # The ring view of the core reset: copies and captures cleared, no capture
+    # valid until the release
     def core_reset(self):
         self.copies = {name: 0 for name in COUNTER_BASES.values()}
         self.captured = {name: 0 for name in COUNTER_BASES.values()}
+        self.captured_valid = {name: False for name in COUNTER_BASES.values()}
+        self.in_core_reset = True
 
     def core_release(self):
+        self.in_core_reset = False
         self._send_config()
 
     def _send_config(self):
@@ -51,8 +58,16 @@ class RingNode:
             self.core.set_config(self.config & 0x3F, (self.config >> 7) & 1)
 
     def _refresh(self):
-        if self.core is not None:
+        if self.core is not None and not self.in_core_reset:
             self.copies = dict(self.core.counters())
+
+    # A byte 1 to 3 read is served only from a valid capture (interface
+    # section 7.3)
+    def _served(self, address):
+        base = address & 0xC
+        if base not in COUNTER_BASES or address & 3 == 0:
+            return True
+        return self.captured_valid[COUNTER_BASES[base]] and not self.in_core_reset
 
     def _read(self, address):
         if address == ADDRESS_CONFIG:
@@ -64,11 +79,15 @@ class RingNode:
         byte = address & 3
         if byte == 0:
             self.captured[name] = self.copies[name]
+            if not self.in_core_reset:
+                self.captured_valid[name] = True
         return (self.captured[name] >> (8 * byte)) & 0xFF
 
     def transfer(self, word, valid=1):
         op, node, address, data = fields(word)
         if self.in_reset or not valid or node != self.node_id or op not in (OP_WRITE, OP_READ):
+            return word, valid
+        if not self._served(address):
             return word, valid
 
         self._refresh()

@@ -47,6 +47,8 @@ module ring_node (
   logic [1:0]  word_group;
   logic [1:0]  word_byte;
   logic        request_hit;
+  logic        request_served;
+  logic        capture_missing;
   logic        config_written;
   logic        capture_hit;
 
@@ -60,6 +62,10 @@ module ring_node (
   logic [31:8] captured_corrected;
   logic [31:8] captured_erasures;
   logic [31:8] captured_failed;
+  logic        captured_valid_corrected;
+  logic        captured_valid_erasures;
+  logic        captured_valid_failed;
+  logic        captured_valid;
   logic [7:0]  read_value;
 
   assign word_op      = ring_in[15:14];
@@ -76,6 +82,23 @@ module ring_node (
   // Byte 0 of a counter is read from the copy itself, so only bytes 1 to 3
   // are captured. Writes to read-only registers act as reads, capture included.
   assign capture_hit = request_hit & (word_group != GROUP_RESERVED) & (word_byte == 2'd0);
+
+  // A read of byte 1 to 3 is served only while its counter's capture is
+  // valid: set by a byte 0 read, cleared by either reset, and never valid
+  // while the ring view of the core reset is active. Otherwise the word goes
+  // on unchanged, op still 01 or 10, and the master starts again at byte 0,
+  // so that it never assembles bytes of two different captures.
+  always_comb begin
+    case (word_group)
+      GROUP_CORRECTED: captured_valid = captured_valid_corrected;
+      GROUP_ERASURES:  captured_valid = captured_valid_erasures;
+      GROUP_FAILED:    captured_valid = captured_valid_failed;
+      default:         captured_valid = 1'b1;
+    endcase
+  end
+
+  assign capture_missing = (word_group != GROUP_RESERVED) & (word_byte != 2'd0) & (~captured_valid | ring_core_rst);
+  assign request_served  = request_hit & ~capture_missing;
 
   // --------------------------------------------------------------------------
   // CONFIG register
@@ -113,11 +136,29 @@ module ring_node (
     end
   end
 
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst | ring_core_rst) begin
+      captured_valid_corrected <= 1'b0;
+      captured_valid_erasures  <= 1'b0;
+      captured_valid_failed    <= 1'b0;
+    end else if (capture_hit) begin
+      if (word_group == GROUP_CORRECTED) begin
+        captured_valid_corrected <= 1'b1;
+      end
+      if (word_group == GROUP_ERASURES) begin
+        captured_valid_erasures <= 1'b1;
+      end
+      if (word_group == GROUP_FAILED) begin
+        captured_valid_failed <= 1'b1;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Read value, after the write for a write
   // --------------------------------------------------------------------------
-  // Counters read 0 from the first ring cycle of a core reset, before the
-  // copies are cleared
+  // Counter byte 0 reads 0 from the first ring cycle of a core reset, before
+  // the copies are cleared; bytes 1 to 3 are not served then
   always_comb begin
     case (word_address)
       4'h0:    read_value = {config_next[6], 1'b0, config_next[5:0]};
@@ -146,7 +187,7 @@ module ring_node (
   // No reset: in ring reset the node still forwards every word one cycle later
   always_ff @(posedge ring_clk) begin
     ring_out_valid <= ring_in_valid;
-    if (request_hit) begin
+    if (request_served) begin
       ring_out <= {OP_RESPONSE, word_node, word_address, read_value};
     end else begin
       ring_out <= ring_in;

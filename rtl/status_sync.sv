@@ -76,7 +76,10 @@ module status_sync (
     .q   (request_core)
   );
 
-  assign capture = request_core & ~acknowledge;
+  // The core reset clears the acknowledge while the request may still be
+  // high. Without the reset term the capture would fire again in the reset
+  // and rewrite the hold register while the ring may be copying it.
+  assign capture = request_core & ~acknowledge & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

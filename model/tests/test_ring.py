@@ -61,3 +61,103 @@ def test_resets_restore_configuration():
     node.reset()
     assert node.config == 0x88
     assert (core.pending_threshold, core.pending_enable) == (8, 1)
+
+
+# ----------------------------------------------------------------------------
+# Counter bytes 1 to 3 without a valid capture
+# ----------------------------------------------------------------------------
+def served(node, op, address, data=0x3C):
+    word = ring_word(op, node.node_id, address, data)
+    response, valid = node.transfer(word)
+    assert valid == 1
+    if response == word:
+        return None
+    assert response >> 8 == (OP_RESPONSE << 6) | (node.node_id << 4) | address
+    return response & 0xFF
+
+
+def read_counter(node, base):
+    # The master starts again at byte 0 whenever a byte is not served
+    for _ in range(4):
+        value = 0
+        for byte in range(4):
+            data = served(node, OP_READ, base + byte)
+            if data is None:
+                break
+            value |= data << (8 * byte)
+        else:
+            return value
+    raise AssertionError("no consistent counter read")
+
+
+def test_counter_bytes_not_served_before_a_capture():
+    core = FecRx()
+    node = RingNode(2, core)
+    core.corrected, core.erasures, core.failed = 0x180, 0x10F, 0x3
+    for address in (0x5, 0x6, 0x7, 0x9, 0xA, 0xB, 0xD, 0xE, 0xF):
+        assert served(node, OP_READ, address) is None
+    assert served(node, OP_WRITE, 0x6, 0xA5) is None
+    assert read_counter(node, 0x4) == 0x180
+
+
+def test_core_reset_between_byte_0_and_byte_1():
+    core = FecRx()
+    node = RingNode(1, core)
+    core.corrected = 0x180
+    assert served(node, OP_READ, 0x4) == 0x80
+    node.core_reset()
+    core.step(0, 0, 0, 1)
+    assert [served(node, OP_READ, address) for address in (0x5, 0x6, 0x7)] == [None, None, None]
+    node.core_release()
+    assert [served(node, OP_READ, address) for address in (0x5, 0x6, 0x7)] == [None, None, None]
+    assert served(node, OP_WRITE, 0x5, 0x11) is None
+    assert read_counter(node, 0x4) == 0
+    core.corrected = 0x180
+    assert read_counter(node, 0x4) == 0x180
+
+
+def test_ring_reset_between_byte_0_and_byte_1():
+    core = FecRx()
+    node = RingNode(0, core)
+    core.corrected = 0x180
+    assert served(node, OP_READ, 0x4) == 0x80
+    node.in_reset = True
+    node.reset()
+    assert served(node, OP_READ, 0x5) is None
+    node.in_reset = False
+    assert [served(node, OP_READ, address) for address in (0x5, 0x6, 0x7)] == [None, None, None]
+    assert served(node, OP_WRITE, 0x7, 0x11) is None
+    assert read_counter(node, 0x4) == 0x180
+
+
+def test_byte_0_in_core_reset_reads_0_and_captures_nothing():
+    core = FecRx()
+    node = RingNode(3, core)
+    core.corrected, core.erasures = 0x1234, 0x5678
+    assert served(node, OP_READ, 0x8) == 0x78
+    node.core_reset()
+    core.step(0, 0, 0, 1)
+    assert served(node, OP_READ, 0x4) == 0x00
+    assert served(node, OP_WRITE, 0x8, 0xFF) == 0x00
+    assert served(node, OP_READ, 0x5) is None
+    assert served(node, OP_READ, 0x9) is None
+    node.core_release()
+    assert served(node, OP_READ, 0x5) is None
+    assert served(node, OP_READ, 0x9) is None
+    core.corrected = 0x1234
+    assert served(node, OP_READ, 0x4) == 0x34
+    assert served(node, OP_READ, 0x5) == 0x12
+    assert served(node, OP_READ, 0x9) is None
+
+
+def test_repeated_bytes_return_one_capture():
+    core = FecRx()
+    node = RingNode(0, core)
+    core.failed = 0x01020304
+    assert served(node, OP_READ, 0xC) == 0x04
+    core.failed = 0xA0B0C0D0
+    for _ in range(3):
+        assert [served(node, OP_READ, address) for address in (0xD, 0xE, 0xF)] == [0x03, 0x02, 0x01]
+    assert served(node, OP_WRITE, 0xE, 0x55) == 0x02
+    assert served(node, OP_READ, 0x5) is None
+    assert read_counter(node, 0xC) == 0xA0B0C0D0

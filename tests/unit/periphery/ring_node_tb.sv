@@ -153,7 +153,7 @@ module ring_node_tb;
   // --------------------------------------------------------------------------
   // Status stimulus
   // --------------------------------------------------------------------------
-  int stat_mode = 0;   // 0 off, 1 sparse, 2 every cycle at the maximum
+  int stat_mode = 0;   // 0 off, 1 sparse, 2 every cycle at the maximum, 3 by add_counts
 
   always @(negedge clk) begin
     case (stat_mode)
@@ -168,6 +168,8 @@ module ring_node_tb;
         stat_corrected = 5'd25;
         stat_erasures  = 5'd16;
         stat_failed    = 1'b1;
+      end
+      3: begin
       end
       default: begin
         stat_valid     = 1'b0;
@@ -258,12 +260,28 @@ module ring_node_tb;
     data = response[7:0];
   endtask
 
+  // An unserved byte sends the master back to byte 0
+  int restarts = 0;
+
   task automatic read_counter(int counter, output longint unsigned value);
-    logic [7:0] data;
+    logic [15:0] response;
+    int attempts;
+    attempts = 0;
     value = 0;
     for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      ring_read(4'(4 * (counter + 1) + byte_index), data);
-      value = value | (longint'(data) << (8 * byte_index));
+      access(2'b10, ring_node_id, 4'(4 * (counter + 1) + byte_index), 8'h00, response);
+      if (response[15:14] != 2'b11) begin
+        attempts++;
+        restarts++;
+        if (attempts > 8) begin
+          fail($sformatf("counter %0d: no consistent read in %0d attempts", counter, attempts));
+          break;
+        end
+        value = 0;
+        byte_index = -1;
+        continue;
+      end
+      value = value | (longint'(response[7:0]) << (8 * byte_index));
     end
   endtask
 
@@ -272,6 +290,7 @@ module ring_node_tb;
   // --------------------------------------------------------------------------
   logic [6:0]  model_config = 7'h48;
   logic [31:8] model_captured [3];
+  bit          model_capture_valid [3] = '{1'b0, 1'b0, 1'b0};
   logic [15:0] expected_out;
   logic        expected_valid;
   int          expected_id;
@@ -284,6 +303,7 @@ module ring_node_tb;
   int          forwarded_in_reset = 0;
   int          acted_after_release = 0;
   int          zero_reads_in_core_reset = 0;
+  int          unserved = 0;
   int          responses = 0;
   bit          check_copies = 1'b0;
 
@@ -299,6 +319,7 @@ module ring_node_tb;
     logic [31:0] copy [3];
     logic [7:0]  value;
     bit          hit;
+    bit          served;
     int          group;
 
     copy[0] = dut.copy_corrected;
@@ -307,6 +328,13 @@ module ring_node_tb;
     {op, node, address, data} = ring_in;
     group = int'(address[3:2]) - 1;
     hit = ring_in_valid && !ring_rst && (op == 2'b01 || op == 2'b10) && node == ring_node_id;
+
+    // Bytes 1 to 3 only from a valid capture, never in the core reset
+    served = hit;
+    if (hit && group >= 0 && address[1:0] != 2'd0 && (!model_capture_valid[group] || ring_core_rst)) begin
+      served = 1'b0;
+      unserved++;
+    end
 
     // Copies hold a recent core count, or zero after a reset on the ring
     // side. Once the ring has seen a core reset, no count from before it.
@@ -338,16 +366,16 @@ module ring_node_tb;
       end else begin
         value = model_captured[group][8 * address[1:0] +: 8];
       end
-      // Every counter byte reads 0 while the ring sees the core reset
+      // Byte 0 reads 0 while the ring sees the core reset
       if (ring_core_rst) begin
         value = 8'h00;
-        if (hit) begin
+        if (served) begin
           zero_reads_in_core_reset++;
         end
       end
     end
 
-    if (hit) begin
+    if (served) begin
       expected_out = {2'b11, node, address, value};
       responses++;
       if (ring_reset_before) begin
@@ -368,9 +396,11 @@ module ring_node_tb;
     if (ring_rst || ring_core_rst) begin
       for (int counter = 0; counter < 3; counter++) begin
         model_captured[counter] = '0;
+        model_capture_valid[counter] = 1'b0;
       end
     end else if (hit && group >= 0 && address[1:0] == 2'd0) begin
       model_captured[group] = copy[group][31:8];
+      model_capture_valid[group] = 1'b1;
     end
     if (ring_rst) begin
       model_config = 7'h48;
@@ -564,6 +594,9 @@ module ring_node_tb;
       if (response !== word(2'b11, ring_node_id, 4'(address), 8'h00)) fail($sformatf("reserved write response %h", response));
     end
     access(2'b01, ring_node_id, 4'h7, 8'hA5, response);
+    if (response !== word(2'b01, ring_node_id, 4'h7, 8'hA5)) fail($sformatf("read-only write without a capture answered %h", response));
+    access(2'b01, ring_node_id, 4'h4, 8'hA5, response);
+    access(2'b01, ring_node_id, 4'h7, 8'hA5, response);
     if (response[15:8] !== {2'b11, ring_node_id, 4'h7}) fail("read-only write response");
 
     // Words that pass unchanged
@@ -756,6 +789,250 @@ module ring_node_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Capture scenarios
+  // --------------------------------------------------------------------------
+  int unserved_checked = 0;
+
+  task automatic add_counts(int pulses, logic [4:0] corrected, logic [4:0] erasures, logic failed);
+    stat_mode = 3;
+    repeat (pulses) begin
+      @(negedge clk);
+      stat_valid     = 1'b1;
+      stat_corrected = corrected;
+      stat_erasures  = erasures;
+      stat_failed    = failed;
+      @(negedge clk);
+      stat_valid = 1'b0;
+    end
+    stat_mode = 0;
+    #400.0;
+  endtask
+
+  // Counts with byte 0 and byte 1 non-zero, copies settled
+  task automatic make_counts();
+    stat_mode = 2;
+    #(300.0 + $urandom_range(200));
+    stat_mode = 0;
+    #400.0;
+    while ((model_count[0] & 255) == 0 || (model_count[1] & 255) == 0 || (model_count[2] & 255) == 0) begin
+      add_counts(1, 5'd1, 5'd1, 1'b1);
+    end
+  endtask
+
+  task automatic wait_ring_released();
+    while (ring_rst || ring_core_rst || rst) begin
+      @(posedge ring_clk);
+    end
+    #400.0;
+  endtask
+
+  task automatic expect_unserved(logic [1:0] op, logic [3:0] address, string where);
+    logic [15:0] response;
+    access(op, ring_node_id, address, 8'h3C, response);
+    unserved_checked++;
+    if (response !== word(op, ring_node_id, address, 8'h3C)) begin
+      fail($sformatf("%s: op %b to %h answered %h, expected it not served", where, op, address, response));
+    end
+  endtask
+
+  task automatic expect_response(logic [1:0] op, logic [3:0] address, logic [7:0] data, string where);
+    logic [15:0] response;
+    access(op, ring_node_id, address, 8'h3C, response);
+    if (response !== word(2'b11, ring_node_id, address, data)) begin
+      fail($sformatf("%s: op %b to %h answered %h, expected %h", where, op, address, response, word(2'b11, ring_node_id, address, data)));
+    end
+  endtask
+
+  task automatic expect_bytes_unserved(string where);
+    for (int address = 5; address < 16; address++) begin
+      if (address % 4 != 0) begin
+        expect_unserved(2'b10, 4'(address), where);
+      end
+    end
+  endtask
+
+  // Byte 0 of every counter, from copies at rest
+  task automatic capture_all(output longint unsigned value [3], input string where);
+    for (int counter = 0; counter < 3; counter++) begin
+      value[counter] = model_count[counter];
+      expect_response(2'b10, 4'(4 * (counter + 1)), 8'(value[counter]), where);
+    end
+  endtask
+
+  task automatic expect_captured(int counter, longint unsigned value, string where);
+    for (int byte_index = 1; byte_index < 4; byte_index++) begin
+      expect_response(2'b10, 4'(4 * (counter + 1) + byte_index), 8'(value >> (8 * byte_index)), where);
+    end
+  endtask
+
+  // The master's retry from byte 0 returns the full count
+  task automatic expect_retry(string where);
+    longint unsigned value;
+    for (int counter = 0; counter < 3; counter++) begin
+      read_counter(counter, value);
+      if (value != model_count[counter]) begin
+        fail($sformatf("%s: counter %0d reads %h on a retry, expected %h", where, counter, value, model_count[counter]));
+      end
+    end
+  endtask
+
+  task automatic capture_scenario();
+    longint unsigned value [3];
+    longint unsigned later;
+    realtime lengths [2] = '{RESET_MIN, 200.0};
+    string where;
+
+    // Nothing captured since the reset at start
+    make_counts();
+    expect_bytes_unserved("before any capture");
+    expect_unserved(2'b01, 4'h6, "before any capture");
+    expect_retry("before any capture");
+
+    // Byte 0 read, one reset alone, then bytes 1 to 3
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (lengths[index]) begin
+        where = $sformatf("%s reset of %0.0f ns after byte 0", (kind == 0) ? "core" : "ring", lengths[index]);
+        make_counts();
+        capture_all(value, where);
+        if (kind == 0) begin
+          pulse_core_reset(lengths[index]);
+        end else begin
+          pulse_ring_reset(lengths[index]);
+        end
+        expect_bytes_unserved({where, ", at the release"});
+        wait_ring_released();
+        expect_bytes_unserved(where);
+        expect_unserved(2'b01, 4'h5, where);
+        expect_unserved(2'b01, 4'hB, where);
+        expect_retry(where);
+        make_counts();
+        capture_all(value, {where, ", fresh capture"});
+        for (int counter = 0; counter < 3; counter++) begin
+          expect_captured(counter, value[counter], {where, ", fresh capture"});
+        end
+      end
+    end
+
+    // CORRECTED at 0x180: byte 0 reads 0x80, the reset comes, byte 1 must
+    // not complete 0x0000_0080
+    for (int kind = 0; kind < 2; kind++) begin
+      where = $sformatf("0x180 across a %s reset", (kind == 0) ? "core" : "ring");
+      pulse_core_reset(RESET_MIN);
+      wait_ring_released();
+      add_counts(16, 5'd24, 5'd15, 1'b1);
+      if (model_count[0] != 64'h180) fail($sformatf("stimulus: CORRECTED is %h", model_count[0]));
+      expect_response(2'b10, 4'h4, 8'h80, where);
+      if (kind == 0) begin
+        pulse_core_reset(RESET_MIN);
+      end else begin
+        pulse_ring_reset(RESET_MIN);
+      end
+      wait_ring_released();
+      for (int address = 5; address < 8; address++) begin
+        expect_unserved(2'b10, 4'(address), where);
+      end
+      read_counter(0, later);
+      if (later != model_count[0] || later == 64'h80) begin
+        fail($sformatf("%s: retry reads %h, expected %h", where, later, model_count[0]));
+      end
+    end
+
+    // Byte 0 in the ring view of the core reset reads 0 and validates nothing
+    make_counts();
+    capture_all(value, "before a long core reset");
+    fork
+      pulse_core_reset(300.0);
+      begin
+        while (!ring_core_rst) @(posedge ring_clk);
+        @(posedge ring_clk);
+        expect_response(2'b10, 4'h4, 8'h00, "byte 0 in the core reset");
+        expect_response(2'b01, 4'h8, 8'h00, "byte 0 written in the core reset");
+        expect_response(2'b10, 4'hC, 8'h00, "byte 0 in the core reset");
+        expect_unserved(2'b10, 4'h5, "byte 1 in the core reset");
+        expect_unserved(2'b10, 4'h9, "byte 1 in the core reset");
+        expect_unserved(2'b01, 4'hE, "byte 2 written in the core reset");
+        if (!ring_core_rst) fail("stimulus: core reset ended before its reads");
+      end
+    join
+
+    // Byte 1 in every ring cycle around the release, byte 0 among them
+    for (int slot = 0; slot < 8; slot++) begin
+      queue_slot(word(2'b10, ring_node_id, 4'h5, 8'h00), 1'b1);
+      queue_slot(word(2'b10, ring_node_id, 4'h4, 8'h00), 1'b1);
+    end
+    while (ring_core_rst) @(posedge ring_clk);
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_slot(word(2'b10, ring_node_id, 4'h9, 8'h00), 1'b1);
+    end
+    wait_ring_released();
+    expect_unserved(2'b10, 4'h9, "after the release, capture taken in reset");
+    expect_unserved(2'b10, 4'hF, "after the release, capture taken in reset");
+    make_counts();
+    capture_all(value, "after the release");
+    for (int counter = 0; counter < 3; counter++) begin
+      expect_captured(counter, value[counter], "after the release");
+    end
+
+    // Repeated bytes 1 to 3 return one capture while the counters run
+    make_counts();
+    capture_all(value, "repeated reads");
+    stat_mode = 2;
+    for (int round = 0; round < 3; round++) begin
+      #300.0;
+      for (int counter = 0; counter < 3; counter++) begin
+        expect_captured(counter, value[counter], $sformatf("repeated reads, round %0d", round));
+      end
+    end
+    stat_mode = 0;
+    #400.0;
+    if (model_count[0] - value[0] < 256) fail("stimulus: counters did not move during the repeated reads");
+
+    // Each counter has its own capture flag, a write to byte 0 captures
+    pulse_ring_reset(RESET_MIN);
+    wait_ring_released();
+    value[0] = model_count[0];
+    value[1] = model_count[1];
+    expect_response(2'b10, 4'h4, 8'(value[0]), "own flag");
+    expect_unserved(2'b10, 4'h9, "own flag");
+    expect_unserved(2'b10, 4'hD, "own flag");
+    expect_captured(0, value[0], "own flag");
+    expect_response(2'b01, 4'h8, 8'(value[1]), "write to byte 0");
+    expect_response(2'b01, 4'hA, 8'(value[1] >> 16), "write to byte 2 after a capture");
+    expect_captured(1, value[1], "write to byte 0");
+    expect_unserved(2'b10, 4'hD, "own flag");
+
+    // Master reads across a reset at a random time: restarts, no torn value
+    for (int round = 0; round < 40; round++) begin
+      realtime since;
+      make_counts();
+      since = $realtime;
+      fork
+        begin
+          #($urandom_range(120));
+          if (round % 2 == 0) begin
+            pulse_core_reset(RESET_MIN + $urandom_range(40));
+          end else begin
+            pulse_ring_reset(RESET_MIN + $urandom_range(40));
+          end
+        end
+        begin
+          repeat (6) begin
+            read_counter(round % 3, later);
+            if (later != 0 && !held_since(round % 3, later, since)) begin
+              fail($sformatf("counter %0d read %h across a reset, a value it never held", round % 3, later));
+            end
+          end
+        end
+      join
+      wait_ring_released();
+    end
+    if (restarts == 0) fail("no master restart reached");
+
+    check_at_rest("capture cases");
+    $display("directed unserved words %0d, master restarts %0d", unserved_checked, restarts);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   string test_name;
@@ -776,16 +1053,21 @@ module ring_node_tb;
 
     if (test_name == "protocol") begin
       protocol_scenario();
+    end else if (test_name == "capture") begin
+      capture_scenario();
     end else begin
       reset_scenario();
     end
 
-    $display("responses %0d, forwarded in reset %0d, acted on after release %0d, zero reads in core reset %0d",
-             responses, forwarded_in_reset, acted_after_release, zero_reads_in_core_reset);
+    $display("responses %0d, forwarded in reset %0d, acted on after release %0d, zero reads in core reset %0d, unserved %0d",
+             responses, forwarded_in_reset, acted_after_release, zero_reads_in_core_reset, unserved);
     $display("configuration latency idle %0.3f to %0.3f ns, behind an open transfer up to %0.3f ns",
              latency_min, latency_max, latency_busy_max);
-    if (test_name != "protocol" && (forwarded_in_reset == 0 || acted_after_release == 0 || zero_reads_in_core_reset == 0)) begin
+    if (test_name == "resets" && (forwarded_in_reset == 0 || acted_after_release == 0 || zero_reads_in_core_reset == 0)) begin
       fail("a reset case was not reached");
+    end
+    if (test_name == "capture" && (unserved_checked < 100 || zero_reads_in_core_reset < 3)) begin
+      fail("a capture case was not reached");
     end
     if (errors == 0) begin
       $display("TEST PASS");

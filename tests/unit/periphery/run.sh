@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../../.."
 build_root=${PERIPHERY_BUILD:-build/periphery}
 tests=("$@")
 if [[ ${#tests[@]} -eq 0 ]]; then
-    tests=(slicer_bank ring_protocol ring_resets ring_resets_random ring_resets_jitter ring_protocol_jitter sync_2ff clock_gate sram)
+    tests=(slicer_bank ring_protocol ring_resets ring_resets_random ring_resets_jitter ring_protocol_jitter ring_capture ring_capture_jitter status_sync status_sync_drift sync_2ff clock_gate sram)
 fi
 
 # ------------------------------------------------------------------------------
@@ -29,7 +29,7 @@ setup() {
         slicer_bank)
             top=slicer_bank_tb
             files="$rtl/slicer_bank.sv" ;;
-        ring_protocol|ring_resets|ring_resets_random|ring_resets_jitter|ring_protocol_jitter)
+        ring_protocol|ring_resets|ring_resets_random|ring_resets_jitter|ring_protocol_jitter|ring_capture|ring_capture_jitter)
             top=ring_node_tb
             files="$rtl/sync_2ff.sv $rtl/config_sync.sv $rtl/status_sync.sv $rtl/ring_node.sv"
             case $1 in
@@ -44,6 +44,17 @@ setup() {
                 ring_protocol_jitter)
                     files="$bench/sync_2ff_jitter.sv ${files#* }"
                     plusargs="+test=protocol +node=0 +verilator+seed+12" ;;
+                ring_capture) plusargs="+test=capture +node=1 +verilator+seed+13" ;;
+                ring_capture_jitter)
+                    files="$bench/sync_2ff_jitter.sv ${files#* }"
+                    plusargs="+test=capture +node=3 +verilator+seed+14" ;;
+            esac ;;
+        status_sync|status_sync_drift)
+            top=status_sync_tb
+            files="$rtl/sync_2ff.sv $rtl/status_sync.sv"
+            case $1 in
+                status_sync) plusargs="+verilator+seed+21" ;;
+                status_sync_drift) plusargs="+ring_half=5.019 +ring_phase=1.7 +verilator+seed+22" ;;
             esac ;;
         sync_2ff)
             top=sync_2ff_tb
