@@ -30,7 +30,7 @@ Latency                     68 cycles from last sample to first word, constant
 Core clock                  ``clk``, 1.0 GHz
 Ring clock                  ``ring_clk``, 100 MHz, asynchronous to ``clk``
 Memories                    four 128x64 symbol banks, two 64x21 list banks
-Planned size                about 65,000 cells (estimate)
+Planned size                about 76,000 cells (section 2.1)
 ==========================  ===================================================
 
 The ports, the reset rules and the ring protocol are specified in the fec_rx
@@ -54,7 +54,7 @@ counts planned before the RTL and those of the synthesized netlist at the
 product value ``CHIEN_PAR`` = 2 (run record 2026-12-25-first-synthesis, flow
 variant base). The first synthesis, at the planned ``CHIEN_PAR`` = 3, gave
 79,196 cells. ``CHIEN_PAR`` was then set to 2, the accepted value that comes
-nearest to the requirement's estimate of about 52,000 cells. The planned size
+nearest to the estimated size of about 52,000 cells. The planned size
 of the block is corrected to about 76,000 synthesized cells. Nothing was
 padded or cut to move the count.
 
@@ -468,7 +468,7 @@ The outline is a rectangle of about 2:1, sized from the cell estimate at 46%
 starting utilization, where utilization is the area of all instances, macros
 included, over the core area. The outline is fixed at RTL freeze from the
 synthesized area and does not change afterwards. The units lie west to east in
-data-flow order, as sketched below (x in um, from the planned 210 um width).
+data-flow order, as placed below.
 
 RTL freeze is declared with the commit that fixes the outline below. From
 then on an RTL change needs a reason from a report, a review or a failing
@@ -490,18 +490,16 @@ Starting utilization   46.0%
 Aspect, width:height   1.98:1
 =====================  =========================================
 
-::
+.. include:: floorplan_units.txt
+   :literal:
 
-     north: ring_* pins
-    +---------------------------------------------------------------------+
-    |                                  |              |  [B2]    [B3]     |
-    | input  slicer  packer  syndrome  | solver       |  root counter     |
-  W |        bank    marker  unit      | array        |  Chien, Forney    | E
-    |                                  |              |  output packer    |
-    |                [L0][L1]          |              |  [B0]    [B1]     |
-    +---------------------------------------------------------------------+
-     south: clk, rst_n, scan_*
-    x: 0             ~45    ~65       ~80            ~145               210
+The map above is drawn from the placed frozen block, one character for each
+bin of the die, by the unit that has the most cell area there. The table gives
+the middle 80% of each unit's cells in x and y. The slicer bank, packer and
+marker lie on the west third next to the sample pins, the solver array spans
+the middle, and the root counter, Chien-Forney unit, symbol buffer and output
+packer share the east third with the four symbol banks. The ring node lies
+under the ring pins on the north edge.
 
 10.2 Macros
 -----------
@@ -564,8 +562,9 @@ Core area                      (8,600 + 1,568) / 0.46          22,100 um2
 Core outline                   2:1 rectangle                   210 x 105 um
 =============================  ==============================  ==============
 
-The requirement expects about 52,000 cells and did not count the root counter.
-The sign-off limit allows twice that figure.
+The estimated size of about 52,000 cells did not count the root counter. The
+specification's limit on cells allows twice that figure. The outline itself
+was fixed at RTL freeze from the synthesized area (section 10.1).
 
 11.2 Latency
 ------------
