@@ -23,11 +23,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps are single tracks: VDD on the first free track of a triple, VSS on
-# the second, so that every third track stays clear for the SoC's buses.
+# M7 straps are single tracks: VSS on the first free track of a triple, VDD on
+# the second, so that every third track stays clear for the SoC's buses. The
+# offset places a strap's centre line, which must sit on its track: a strap
+# off the grid comes closer to the reserved track than M7 spacing allows.
 set core_left   [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set first_track [m7_track_at [expr {$core_left + 1.0}] 1]
-set m7_offset   [expr {[m7_track_x $first_track] - $::m7_width / 2.0 - $core_left}]
+set m7_offset   [expr {[m7_track_x $first_track] - $core_left}]
 add_pdn_stripe -grid core -layer M7 -width $::m7_width -spacing [expr {$::m7_pitch - $::m7_width}] \
     -pitch [expr {28 * 3 * $::m7_pitch}] -offset $m7_offset
 
