@@ -3,6 +3,12 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The clock slew limit binds at TT, which the flow's own corners leave out, so
+# the kit's typical views join as a third corner of this session. Its slews
+# equal those of a session that loads TT alone.
+set ::env(CORNERS)           "slow fast typical"
+set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
@@ -12,25 +18,33 @@ set db    [ord::get_db]
 # Settings
 # ----------------------------------------------------------------------------
 # Data pins are held to 90% of the Liberty limit (320 ps) at either corner.
-# The clock's 60 ps limit is judged at TT, which this session does not load:
-# TT slews on the clock leaves run at about 0.84 of the slow corner's, so a
-# clock pin over 66 ps slow would be within 5% of the limit at TT.
+# Register and bank clock pins are held to 56 ps at TT, against the 60 ps
+# limit. The repair judges them on the old extraction, and the 4 ps cover
+# the clock nets that it routes again, which are extracted only at the end.
 set data_slew_bound  288.0
-set clock_slew_bound 66.0
+set clock_slew_bound 56.0
+set clock_slew_limit 60.0
 set group_size       24
 set split_buffer     BUFx4f_ASAP7_75t_L
+set buffer_sizes     {BUFx12 BUFx12f BUFx16f BUFx24}
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics at both corners
+# Extracted parasitics at all three corners
 # ----------------------------------------------------------------------------
 # The router's wires are those of the final report's extraction. The Vt
-# swaps moved none, so that extraction is read rather than a new one.
+# swaps moved none, so that extraction is read rather than a new one. A swap
+# drops the parasitics of the nets on the cell's pins, so it is read again
+# after each round of swaps.
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef]} {
     utl::error FLW 920 "eco_slew: $spef is missing"
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+proc annotate {} {
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $::spef
+    }
+}
+annotate
 
 # ----------------------------------------------------------------------------
 # Clock network nets
@@ -60,56 +74,185 @@ foreach port {clk ring_clk} {
 }
 
 # ----------------------------------------------------------------------------
-# Pins near their slew limit
+# Data pins near their slew limit
 # ----------------------------------------------------------------------------
-set slow_data  [dict create]
-set slow_clock [dict create]
+set slow_data [dict create]
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
         continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < $clock_slew_bound} {
+    if {$slew eq "" || $slew <= $data_slew_bound} {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
         continue
     }
-    set name [get_full_name $net]
-    if {[dict exists $clock_nets $name]} {
-        # register clock pins only; the banks' clock pins have their own timing
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-            dict lappend slow_clock $name [list [get_full_name $pin] $slew]
-        }
-    } elseif {$slew > $data_slew_bound} {
-        dict lappend slow_data $name [list [get_full_name $pin] $slew]
-    }
+    dict lappend slow_data [get_full_name $net] [list [get_full_name $pin] $slew]
 }
-utl::info FLW 921 "eco_slew: [dict size $slow_data] data nets and [dict size $slow_clock] clock nets near the slew limit"
+utl::info FLW 921 "eco_slew: [dict size $slow_data] data nets near the slew limit"
+
+# Global routing watches the edits from here on.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Clock leaves: the leaf buffer takes the SLVT flavour
+# Clock pins at TT
 # ----------------------------------------------------------------------------
-# A flavour swap keeps the footprint and every wire, and a faster edge at the
-# buffer brings the far pin under the limit. The leaf's arrival moves by a
-# few ps, which sign-off judges with the rest of the tree.
-set swapped 0
-dict for {name pins} $slow_clock {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
+set typical [list [sta::find_scene typical]]
+
+proc typical_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [expr {max([$vertex slew_scenes_string rise $::typical max 0 3], \
+                      [$vertex slew_scenes_string fall $::typical max 0 3])}]
+}
+
+proc worst_clock_slew {} {
+    set worst 0.0
+    set name  ""
+    set over  0
+    foreach pin [all_registers -clock_pins] {
+        set slew [typical_slew $pin]
+        if {$slew > $::clock_slew_bound} {
+            incr over
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
-            $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
-            incr swapped
-            utl::info FLW 922 "eco_slew: [$inst getName] $master to SLVT for [lindex $pins 0]"
+        if {$slew > $worst} {
+            set worst $slew
+            set name  [get_full_name $pin]
         }
     }
+    return [list $worst $name $over]
 }
+
+# Pins over a bound, by the instance that drives them
+proc slow_clock_pins {bound} {
+    set found [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [typical_slew $pin]
+        if {$slew <= $bound} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {$driver eq ""} {
+            utl::error FLW 928 "eco_slew: [get_full_name $pin] has no driver cell"
+        }
+        dict lappend found $driver [list $pin $slew]
+    }
+    return $found
+}
+
+lassign [worst_clock_slew] worst name over
+utl::info FLW 929 [format "eco_slew: clock pins at TT, worst %.1f ps at %s, %d over %.0f ps" \
+    $worst $name $over $clock_slew_bound]
+
+# ----------------------------------------------------------------------------
+# Clock drivers: SLVT flavour, then the next drive strength
+# ----------------------------------------------------------------------------
+# A flavour swap keeps the footprint and every wire. Where it is not enough,
+# the buffer takes the next size up, to be legalized and routed below. The
+# new route moved the far pin of a resized leaf by 1.5 ps in trials, so a
+# resized driver's pins are held 2 ps lower. A bank clock pin (25 fF) at the
+# end of a long leaf wire gains little from a larger driver, so its net goes
+# to a split instead.
+set reroute_allowance 2.0
+set swapped    0
+set resized    {}
+set split_nets [dict create]
+for {set round 0} {$round < 5} {incr round} {
+    set changed 0
+    dict for {name pins} [slow_clock_pins [expr {$clock_slew_bound - $reroute_allowance}]] {
+        if {[dict exists $split_nets $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set pins [lsort -real -decreasing -index 1 $pins]
+        lassign [lindex $pins 0] pin worst
+        if {$worst <= $clock_slew_bound && $inst ni $resized} {
+            continue
+        }
+        set master  [[$inst getMaster] getName]
+        set on_bank [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        if {![regexp {^((BUF|ICG)[^_]*)_ASAP7_75t_(SL|L|R)$} $master -> base family flavour]} {
+            dict set split_nets $name $pins
+            continue
+        }
+        if {$flavour ne "SL"} {
+            $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+            incr swapped
+            incr changed
+            utl::info FLW 922 [format "eco_slew: %s %s to SLVT for %s at %.1f ps" $name $master \
+                [get_full_name $pin] $worst]
+            continue
+        }
+        set size [lsearch -exact $buffer_sizes $base]
+        if {$on_bank || $size < 0 || $size == [llength $buffer_sizes] - 1} {
+            dict set split_nets $name $pins
+            continue
+        }
+        set next [lindex $buffer_sizes $size+1]_ASAP7_75t_SL
+        $inst swapMaster [$db findMaster $next]
+        lappend resized $inst
+        incr changed
+        utl::info FLW 930 [format "eco_slew: %s %s to %s for %s at %.1f ps" $name $master $next \
+            [get_full_name $pin] $worst]
+    }
+    if {$changed == 0} {
+        break
+    }
+    annotate
+}
+set resized [lsort -unique $resized]
+
+# ----------------------------------------------------------------------------
+# Clock pins that still miss: a twin of the driver takes them
+# ----------------------------------------------------------------------------
+# The twin hangs on the driver's input net among the pins that it takes, so
+# those pins keep their depth in the tree and their arrival moves by the wire
+# alone. The twin's net has no parasitics in this session, so the split is
+# judged on the final extraction.
+set twins {}
+dict for {name pins} $split_nets {
+    set inst  [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        utl::warn FLW 931 "eco_slew: $name has no input A, its slow clock pins stay on it"
+        continue
+    }
+    set count [llength $twins]
+    set twin  [odb::dbInst_create $block [$inst getMaster] eco_slew_clock_buffer_$count]
+    set net   [odb::dbNet_create $block eco_slew_clock_net_$count]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm Y] connect $net
+    dict set clock_nets [$net getName] 1
+
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $pins {
+        set pin   [lindex $entry 0]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $twin setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+    $twin setPlacementStatus PLACED
+    lappend twins $twin
+    utl::info FLW 932 [format "eco_slew: %s takes %d pins of %s, first %s at %.1f ps" [$twin getName] \
+        [llength $pins] $name [get_full_name [lindex $pins 0 0]] [lindex $pins 0 1]]
+}
+lassign [worst_clock_slew] worst name over
+utl::info FLW 933 [format "eco_slew: %d swapped, %d resized, %d twins; worst clock pin at TT %.1f ps at %s before routing" \
+    $swapped [llength $resized] [llength $twins] $worst $name]
 
 # ----------------------------------------------------------------------------
 # Data nets: the far loads move behind buffers of their own
@@ -140,11 +283,6 @@ proc split_loads {loads size} {
     return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
                    [split_loads [lrange $sorted $half end] $size]]
 }
-
-# Global routing watches the edits from here on.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 set dbu [$block getDbUnitsPerMicron]
 set count 0
@@ -215,12 +353,13 @@ foreach inst [$block getInsts] {
 if {[llength $new_cells] != $count} {
     utl::error FLW 927 "eco_slew: $count buffers added but [llength $new_cells] found"
 }
-utl::info FLW 925 "eco_slew: $swapped clock buffers swapped, $count buffers added"
+utl::info FLW 925 "eco_slew: $count data buffers added"
 
 # ----------------------------------------------------------------------------
-# Placement of the new buffers
+# Placement of the new and resized cells
 # ----------------------------------------------------------------------------
-# Every other cell is locked, so that only the new buffers move.
+# Every other cell is locked, so that only these move.
+set moving [concat $new_cells $twins $resized]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -228,7 +367,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-foreach inst $new_cells {
+foreach inst $moving {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -240,12 +379,23 @@ check_placement
 # ----------------------------------------------------------------------------
 # Routing of the changed nets, then fill
 # ----------------------------------------------------------------------------
-foreach inst $new_cells {
+# A twin's input net and the net that it took loads from both change.
+set changed_nets [dict create]
+foreach inst $moving {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
         }
+    }
+}
+foreach name [dict keys $split_nets] {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    dict set changed_nets [$net getName] $net
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
@@ -256,3 +406,25 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ----------------------------------------------------------------------------
+# Clock pins at TT on the routed wires
+# ----------------------------------------------------------------------------
+# The database is written first, since an extraction in this session would
+# drop the router's patches from it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/7_eco_slew.spef
+write_spef $spef
+annotate
+
+lassign [worst_clock_slew] worst name over
+if {$worst > $clock_slew_limit} {
+    utl::error FLW 934 [format "eco_slew: %s at %.1f ps at TT after routing, over the %.0f ps limit" \
+        $name $worst $clock_slew_limit]
+}
+if {$over > 0} {
+    utl::warn FLW 935 [format "eco_slew: %d clock pins over %.0f ps at TT after routing, worst %s at %.1f ps" \
+        $over $clock_slew_bound $name $worst]
+}
+utl::info FLW 936 [format "eco_slew: worst clock pin at TT after routing %.1f ps at %s" $worst $name]
