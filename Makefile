@@ -11,7 +11,7 @@ THREADS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean \
-        vt-mix clock-report reserved-tracks layout-checks layout-self-test
+        vt-mix clock-report reserved-tracks clock-tree layout-checks layout-self-test
 
 all: place
 
@@ -19,6 +19,7 @@ all: place
 # Flow stages (synth, floorplan, place, ...)
 # ------------------------------------------------------------------------------
 include flow/flow.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -60,26 +61,35 @@ clock-report: vt
 reserved-tracks: vt
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB)
 
-layout-checks: vt-mix clock-report reserved-tracks
+# Insertion and skew of every clock branch, for the run record
+clock-tree: vt
+	$(PYTHON) tests/clock_tree.py --dir $(VT_RESULTS) | tee $(VT_RESULTS)/clock_tree.txt
+
+layout-checks: vt-mix clock-report reserved-tracks clock-tree
 
 # Each check on a bad case that it builds itself, which it must fail
 layout-self-test: vt
 	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) --self-test
 	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) --corners slow --self-test
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) --self-test
+	$(PYTHON) tests/clock_tree.py --dir $(VT_RESULTS) --self-test
 
 # ------------------------------------------------------------------------------
 # Full sign-off: GDS with Vt recovery, signoff, then the project's own checks
 # ------------------------------------------------------------------------------
-# Every step runs, and the target fails if any of them failed.
-signoff: vt
+# Every step runs, and the target fails if any of them failed. The views are
+# built first, since sign-off compares the committed ones with them, and
+# checked last against this run's figures.
+signoff: vt views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) || status=1; \
 	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) || status=1; \
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) || status=1; \
+	$(PYTHON) tests/clock_tree.py --dir $(VT_RESULTS) > $(VT_RESULTS)/clock_tree.txt || status=1; \
 	$(PYTHON) tests/scan/scan_shift.py --odb $(VT_ODB) --report $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	bash tests/fourstate/run.sh || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/full/report.json || status=1; \
 	exit $$status
 
 clean:

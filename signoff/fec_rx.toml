@@ -136,3 +136,16 @@ input_ns = [0.0, 5.0]
 name      = "ring_out*"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing models equal the ones that make views
+# builds from the final routed block.
+[[rebuilt]]
+committed = "views/fec_rx.lef"
+built     = "build/flow/views/fec_rx.lef"
+
+[[rebuilt]]
+committed = "views/fec_rx_*.lib"
+built     = "build/flow/views/fec_rx_*.lib"
