@@ -541,7 +541,9 @@ used by the block.
 The power grid has M1 rails, M5 and M6 straps, straps over the macros down to
 their M4 supply pins, and M7 straps on unreserved tracks, which are the block's
 supply pins. The top's M8 and M9 grid feeds the M7 straps, so the IR analysis
-feeds the M7 pins at the assumed M8 crossings.
+feeds each M7 strap over its whole length, which stands for an M8 grid that
+crosses every strap densely. The M7 straps are centred on tracks 3k+1 (VSS)
+and 3k+2 (VDD), next to the reserved tracks at M7 spacing.
 
 11 Sizes and margins
 ====================

@@ -5,12 +5,13 @@
 # Each mode's hand-off SDC is read with the final netlist and the SPEF, and
 # timed as sign-off times (one corner a session, propagated clocks, on-chip
 # variation with the SDC's 5% derates, recovery, removal and clock gating
-# checks). Worst setup and hold slack must equal sign-off's within 1 ps. The
-# timer, Liberty, netlist and parasitics are the same. The one difference is
-# the reference register of each clock's port budgets: the hand-off names one
-# for every corner, sign-off picks the one nearest the mean at each corner
-# alone, and both lie within a fraction of a picosecond of that mean (the
-# hand-off SDC's header gives the offset).
+# checks). The timer, Liberty, netlist and parasitics are the same. The one
+# difference is the reference register of each clock's port budgets: the
+# hand-off names one for every corner, sign-off picks the one nearest the
+# mean at each corner alone. A port path's slack may therefore differ by the
+# hand-off register's offset from the mean at that corner, which the SDC's
+# header gives, so worst setup and hold slack must equal sign-off's within
+# that offset plus 0.5 ps for sign-off's own register and rounding.
 
 import argparse
 import concurrent.futures
@@ -29,7 +30,23 @@ DEFAULT_VIEWS = "build/flow/views"
 DEFAULT_REPORT = "build/signoff/full/report.json"
 MODES = ["func", "shift", "capture"]
 SIGNOFF_CORNER = {"slow": "SS", "typical": "TT", "fast": "FF"}
-TOLERANCE_NS = 0.001
+BASE_TOLERANCE_NS = 0.0005
+CORNER_ORDER = ["slow", "typical", "fast"]
+
+
+def reference_offsets(sdc):
+    """Largest offset of a reference register from its clock's mean arrival,
+    in ns, at each corner, from the header of a hand-off SDC."""
+    offsets = {}
+    with open(sdc) as handle:
+        for line in handle:
+            found = re.findall(r"[0-9.]+ \(([+-][0-9.]+)\)", line)
+            if line.startswith("# ") and len(found) == len(CORNER_ORDER):
+                for corner, offset in zip(CORNER_ORDER, found):
+                    offsets[corner] = max(offsets.get(corner, 0.0), abs(float(offset)) / 1000.0)
+    if not offsets:
+        raise RuntimeError(f"{sdc}: no reference register offsets in the header")
+    return offsets
 
 TIMING_SCRIPT = r"""
 source {SDC}
@@ -62,6 +79,17 @@ def run(views, report, corners, modes, threads, sdc_override=None):
     with open(report) as handle:
         figures = json.load(handle)["figures"]
     failures = []
+    tolerance = {}
+    for mode in modes:
+        sdc = sdc_override or os.path.join(views, f"fec_rx_{mode}.sdc")
+        try:
+            offsets = reference_offsets(sdc)
+        except (OSError, RuntimeError) as error:
+            failures.append(str(error))
+            print("FAIL  " + str(error))
+            return failures
+        for corner in corners:
+            tolerance[(mode, corner)] = BASE_TOLERANCE_NS + offsets[corner]
     work = tempfile.mkdtemp(prefix="check_sdc_", dir=os.path.join(views, "work"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, threads)) as pool:
         jobs = {}
@@ -69,7 +97,7 @@ def run(views, report, corners, modes, threads, sdc_override=None):
             sdc = sdc_override or os.path.join(views, f"fec_rx_{mode}.sdc")
             for corner in corners:
                 jobs[(mode, corner)] = pool.submit(time_mode, views, corner, mode, sdc, work)
-        print(f"{'mode':<8} {'corner':<8} {'check':<6} {'hand-off':>10} {'sign-off':>10} {'difference':>11}  (ns)")
+        print(f"{'mode':<8} {'corner':<8} {'check':<6} {'hand-off':>10} {'sign-off':>10} {'difference':>11} {'tolerance':>10}  (ns)")
         for (mode, corner), job in jobs.items():
             try:
                 slack = job.result()
@@ -82,14 +110,16 @@ def run(views, report, corners, modes, threads, sdc_override=None):
                     failures.append(f"sign-off report has no {key}")
                     continue
                 difference = slack[check] - figures[key]
-                print(f"{mode:<8} {corner:<8} {check:<6} {slack[check]:10.6f} {figures[key]:10.6f} {difference:11.6f}")
-                if abs(difference) > TOLERANCE_NS:
+                allowed = tolerance[(mode, corner)]
+                print(f"{mode:<8} {corner:<8} {check:<6} {slack[check]:10.6f} {figures[key]:10.6f} "
+                      f"{difference:11.6f} {allowed:10.6f}")
+                if abs(difference) > allowed:
                     failures.append(f"{mode} at {corner}: {check} slack {slack[check]:.6f} ns, "
                                     f"sign-off {figures[key]:.6f} ns")
     for line in failures:
         print("FAIL  " + line)
     if not failures:
-        print(f"PASS  hand-off constraints give sign-off's slack within {TOLERANCE_NS * 1000:g} ps")
+        print("PASS  hand-off constraints give sign-off's slack within the reference register's offset and 0.5 ps")
         shutil.rmtree(work, ignore_errors=True)
     return failures
 

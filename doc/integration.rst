@@ -1,0 +1,226 @@
+=========================
+fec_rx integration notes
+=========================
+
+1 Block
+=======
+
+fec_rx is the receive Reed-Solomon erasure decoder of one port of the PHY,
+hardened as one flat ASAP7 block of 235.656 x 118.800 um with six SRAM macros
+inside. It takes six equalized samples a cycle from the DSP on its west edge,
+sends corrected 60-bit words to the PCS on its east edge, and carries its
+configuration and counters on a 100 MHz register ring on its north edge. The
+ports, registers and reset rules are specified in the fec_rx interface. The
+figures below come from sign-off run full5 and the views built from its
+layout, which is the layout of release 1.0.
+
+2 Views
+=======
+
+The views are built from the final routed database, after Vt recovery and the
+slew repair, by ``make views`` into ``build/flow/views``. ``make signoff``
+builds them too, and sign-off compares the committed abstract and timing
+models with the ones just built. The views are listed below.
+
+=========================  ===============================================  ==========
+File                       Content                                          Committed
+=========================  ===============================================  ==========
+``fec_rx.gds``             final filled stream, the one that sign-off       no
+                           judged
+``fec_rx.lef``             abstract: size, signal pins, supply pins,        yes
+                           obstructions on M1 to M7
+``fec_rx_slow.lib``        timing model at SS, 0.63 V, 100 C                yes
+``fec_rx_typical.lib``     timing model at TT, 0.70 V, 25 C, with leakage   yes
+``fec_rx_fast.lib``        timing model at FF, 0.77 V, 0 C                  yes
+``fec_rx.v``               routed netlist with fill, tap and decap cells    no
+                           and supply connections, for timing and LVS
+``fec_rx_nofill.v``        routed netlist without fill, tap, decap cells    no
+                           and supply pins, for flows that need only logic
+``fec_rx_slow.spef``,      parasitics of the final extraction, one for      no
+``fec_rx_fast.spef``       each corner
+``fec_rx_func.sdc``,       stand-alone constraints of each mode             no
+``fec_rx_shift.sdc``,
+``fec_rx_capture.sdc``
+=========================  ===============================================  ==========
+
+The kit has one set of extraction rules, so the slow and fast parasitics are
+the same file under two names. Each view is written in a session of its own.
+Each timing model comes from a session with one corner loaded and from the
+functional constraints without ``set_driving_cell``, so that no arc carries
+the driving cell of the clock port.
+
+The project's constraints take their port budgets from a procedure of the
+sign-off installation, which counts each budget from the clock pin of the
+register nearest the mean clock arrival at every corner. The hand-off
+constraints name that register by ``-reference_pin`` and keep every other line.
+The register and its offsets from the mean are given in each file's header.
+The reference pin keeps the budgets right at every corner, which one plain
+number could not do (the mean arrival of ``clk`` is 285.7 ps at the
+slow corner and 163.7 ps at the fast one).
+
+Each view has a check of its own (``make views-check``): the abstract's pins
+against section 4 and the reserved tracks against section 5, the timing
+models' port arcs against the routed block timed at the same corner (within
+0.5 ps, and the clock-to-output also within the output wire's delay, which the
+model leaves out), and the stand-alone constraints against the slack of the
+sign-off run (within 1 ps).
+
+The timing models have the following limits, which the top must allow for:
+
+* The arcs are nominal. The top applies its own 5% OCV derate and clock
+  uncertainty, including a derate on the setup and hold arcs.
+* Each output has one clock-to-output arc, the late one, which the top also
+  uses for hold. The block's earliest output path is up to 48 ps
+  earlier at the slow corner and 22 ps at the fast one, so hold at the top
+  is optimistic by that much unless it keeps that margin.
+* ``rst_n`` and ``ring_rst_n`` get setup arcs from their synchronizers' first
+  stages. The top treats them as asynchronous, as the block's constraints do.
+* Leakage is almost all the banks', from their typical-only views.
+
+3 Placement in the PHY
+======================
+
+The PHY has four instances, one for each port. Each instance sits between the
+DSP of its port on the west and the PCS on the east, so that samples enter
+and words leave on opposite edges with short wires: the budgets of section 9
+give the DSP 400 ps and the PCS 450 ps of the 1 ns cycle, and the block the
+rest. The ring pins of the
+four instances face one channel on their north edges, where the ring is
+chained from one instance to the next.
+
+The allowed orientations are R0 and MX. Both keep the west and east edges and
+the M7 track positions. MX moves the ring pins to the south edge and the
+clock, reset and scan pins to the north. MY and R180 are not allowed: they
+swap the sample and data edges and move the reserved M7 tracks off the top's
+grid, so the abstract has no ``SYMMETRY`` statement.
+
+The block's origin must lie on the top's M7 track grid with the same phase
+(section 5). A halo of 2 um on every side is kept free of the top's cells so
+that the top's router reaches the pins on M4 and M5 at the edges. The block
+keeps its own 2.16 um margin between the die edge and its rows.
+
+4 Pins
+======
+
+Every signal pin is 0.024 um wide and reaches 0.240 um into the die from its
+edge. The pins by edge and layer are listed below.
+
+=====  =====  =====  ===========================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  ===========================================================
+West   M4     50     ``rx_sample``, ``rx_valid``, ``rx_cw_start``
+East   M4     62     ``pcs_data``, ``pcs_valid``, ``pcs_uncorrectable``
+North  M5     38     ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in``,
+                     ``ring_in_valid``, ``ring_out``, ``ring_out_valid``
+South  M5     20     ``clk``, ``rst_n`` (centre), ``scan_en``, ``scan_mode``,
+                     ``scan_in``, ``scan_out``
+=====  =====  =====  ===========================================================
+
+5 Reserved M7 tracks
+====================
+
+Every third M7 track over the block belongs to the top's buses. The reserved
+tracks lie at x = 0.016 + 0.192 k um from the die's left edge (k = 0 to 1227),
+on the M7 pitch of 0.064 um, and run the full height of the die. The block has
+no wire on them, and the abstract leaves each one open as a window of 0.096 um
+(the wire and its spacing on both sides) over the full height. The abstract
+also leaves M8 and M9 open. Its obstructions cover the rest of M1 to M7.
+
+6 Power
+=======
+
+The block has one supply, VDD at 0.70 V (0.63 V at the slow corner and 0.77 V
+at the fast one), and VSS. Its supply pins are the M7 straps: 43 pairs, each a
+VSS strap on track 3k+1 and a VDD strap on track 3k+2, 0.032 um wide, at a pair
+pitch of 5.376 um, the first VSS strap at x = 3.328 um, from y = 2.151 um to
+116.649 um. The top's M8 and M9 grid must reach every strap. The block's static
+drop of 1.66% (limit 2% for each rail) was analysed with each strap fed
+over its whole length, which stands for an M8 grid that crosses every strap
+densely. The drop from the top's bumps to the M7 straps comes on top of it.
+
+On the sustained workload the block takes 47.9 mW at the typical corner,
+of which the six banks take 30.9 mW from their Liberty views and the
+configured figures. The cells leak 0.018 mW at the typical corner
+after Vt recovery, and the banks 0.773 mW.
+
+7 Clocks and resets
+===================
+
+``clk`` enters on the south edge and drives a tree with one free-running
+branch, two gated branches (key-equation solver and Chien-Forney unit) and the
+six bank clock pins. ``ring_clk`` enters on the north edge. The insertion delays
+from the clock pins to the sinks are listed below, from the timing models
+(nominal, without the clock port's driving cell). The top balances its tree
+against the range at the port registers.
+
+==============================  ===============  ===============  ===============
+Insertion delay, ps             slow             typical          fast
+==============================  ===============  ===============  ===============
+``clk``, all sinks              212.8 - 262.3    162.5 - 201.9    133.3 - 168.4
+``clk``, port registers         217.0 - 258.8    166.5 - 195.1    137.0 - 158.7
+``ring_clk``, all sinks         81.9 - 90.6      61.4 - 68.2      49.8 - 55.7
+``ring_clk``, port registers    81.9 - 90.4      61.4 - 68.0      49.8 - 55.5
+==============================  ===============  ===============  ===============
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held
+low for at least 40 ns. Each passes a two-flip-flop synchronizer in each
+domain that it reaches, so it needs no timing at the top beyond that length.
+
+8 Ring
+======
+
+The four instances are chained on one ring: ``ring_out`` and
+``ring_out_valid`` of each instance drive ``ring_in`` and ``ring_in_valid`` of
+the next, the master drives the first and reads the last. ``ring_node_id`` of
+the four instances is tied to 0, 1, 2 and 3, each to a different value. Each
+instance adds one ring cycle to the loop. A node in ring reset still forwards
+every word, so the other instances stay reachable. The protocol, the register
+map and the counter read rules are in the fec_rx interface, sections 6 and 7.
+
+9 Port budgets
+==============
+
+The port budgets by mode are listed below, as maximum external delays with a
+minimum of 0, each counted from the clock arrival at the reference register
+of section 2.
+
+==================================  ============  ============  ============
+Ports                               func          capture       shift
+==================================  ============  ============  ============
+``rx_*`` input                      400 ps        400 ps        400 ps
+``pcs_*`` output                    450 ps        450 ps        450 ps
+``ring_in*``, ``ring_node_id``      5 ns          5 ns          5 ns
+``ring_out*`` output                5 ns          5 ns          5 ns
+``scan_in`` input                   400 ps        400 ps        5 ns
+``scan_out`` output                 450 ps        450 ps        5 ns
+==================================  ============  ============  ============
+
+10 Scan
+=======
+
+The block has eight scan chains between ``scan_in[7:0]`` and
+``scan_out[7:0]``, of 673 or 674 flip-flops, with four DLLx1 lockup latches
+where a chain passes between ``clk`` and ``ring_clk``. The chains invert (the
+scan flip-flops have only QN), which the test program allows for. Shift runs
+at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks driven in
+phase. Capture runs at the functional clock periods with ``scan_en`` = 0 and
+``scan_mode`` = 1, which holds the clock gates open. In functional operation
+both must be held at 0 (fec_rx interface, section 2).
+
+11 Timing margins
+=================
+
+The block closes setup with 30.6 ps of slack at the slow corner and hold with
+13.0 ps at the fast corner, in every mode, with the clock uncertainty and 5%
+OCV of the specification.
+Hold paths inside a block timed flat with the top have read 4 to 6 ps worse
+than the block alone in this kit, so flat timing of the top should keep at
+least that much hold margin inside the block and treat a smaller figure as a
+miss to be repaired at the top.
+
+12 Estimates
+============
+
+The six banks have one typical timing view each, which serves every corner
+with a 10% derate on its delays. Their timing, their leakage and their share
+of the power are estimates, and so are the figures above that include them.
