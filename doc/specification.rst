@@ -615,7 +615,7 @@ block's share, measured from its M7 supply pins.
 
 The measured column is filled in by the runs that produce each figure, at
 ``CHIEN_PAR`` = 2 and on the frozen RTL: the synthesis and placement of flow
-variant base (the runs table in runs/), sign-off run full4 of the routed
+variant base (the runs table in runs/), sign-off run full5 of the routed
 block after Vt recovery and slew repair, and the bench's workload run. No
 figure is entered before its run. Timing is closed first, and the cells are
 then brought to the Vt mix while setup and hold still hold at every corner.
@@ -623,16 +623,16 @@ then brought to the Vt mix while setup and hold still hold at every corner.
 ===============================  ==========================  =================
 Figure                           Target or plan              Measured
 ===============================  ==========================  =================
-Cells after synthesis            about 52,000 (plan 65,000)  77,193
-Standard-cell area, placed       8,600 um2 (plan)            10,242 um2
+Cells after synthesis            about 52,000 (plan 65,000)  77,215
+Standard-cell area, placed       8,600 um2 (plan)            10,251 um2
 Core outline                     about 210 x 105 um          231.336 x 114.480 um
 Starting utilization             46%                         46.0%, 44.6% placed
-Setup WNS, slow corner, placed   >= 0                        +137 ps (ideal clocks)
-Setup WNS, routed, every mode    >= 0                        +41 ps (run full4)
-Hold WNS, slow and fast corners  >= 0                        +9 ps (run full4)
+Setup WNS, slow corner, placed   >= 0                        +144 ps (ideal clocks)
+Setup WNS, routed, every mode    >= 0                        +31 ps (run full5)
+Hold WNS, slow and fast corners  >= 0                        +13 ps (run full5)
 SLVT share of cells              at most 28%                 31.5% before, 0.7% after recovery
-RVT share of cells               at least 30%                48.4% before, 95.4% after recovery
-Static IR drop per rail          at most 2%                  1.66% (run full4)
+RVT share of cells               at least 30%                48.4% before, 95.1% after recovery
+Static IR drop per rail          at most 2%                  1.66% (run full5)
 Cycles per codeword, sustained   at most 320                 320
 Latency, cycles                  68 (limit 70), constant     68, constant
 TT leakage before Vt recovery    recorded                    0.277 mW of cells, 0.773 mW of banks
