@@ -30,7 +30,7 @@ File                       Content                                          Comm
 ``fec_rx.lef``             abstract: size, signal pins, supply pins,        yes
                            obstructions on M1 to M7
 ``fec_rx_slow.lib``        timing model at SS, 0.63 V, 100 C                yes
-``fec_rx_typical.lib``     timing model at TT, 0.70 V, 25 C, with leakage   yes
+``fec_rx_typical.lib``     timing model at TT, 0.70 V, 25 C                 yes
 ``fec_rx_fast.lib``        timing model at FF, 0.77 V, 0 C                  yes
 ``fec_rx.v``               routed netlist with fill, tap and decap cells    no
                            and supply connections, for timing and LVS
@@ -43,8 +43,10 @@ File                       Content                                          Comm
 ``fec_rx_capture.sdc``
 =========================  ===============================================  ==========
 
-The kit has one set of extraction rules, so the slow and fast parasitics are
-the same file under two names. Each view is written in a session of its own.
+Each timing model gives the die area, the clocks ``clk`` and ``ring_clk``,
+every port's arcs, and the leakage at its corner (0.962, 0.791 and 0.787 mW
+at the slow, typical and fast corners). The kit has one set of extraction
+rules, so the slow and fast parasitics are the same file under two names. Each view is written in a session of its own.
 Each timing model comes from a session with one corner loaded and from the
 functional constraints without ``set_driving_cell``, so that no arc carries
 the driving cell of the clock port.
