@@ -104,13 +104,17 @@ $(VIEWS_WORK)/fec_rx_func_model.sdc: $(VIEWS_DIR)/fec_rx_func.sdc
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
+# The arcs of a pin with two related clocks come out in a varying order, so
+# each pin's arcs are sorted before sign-off compares the models.
 # The SPEF of the slow corner serves the typical one too (one extraction).
 $(VIEWS_DIR)/fec_rx_%.lib: $(VIEWS_WORK)/fec_rx_func_model.sdc $(VIEWS_DIR)/fec_rx_slow.spef \
-                           $(VIEWS_WORK)/liberty.stamp $(VIEWS_SCRIPTS)/write_liberty.tcl $(VIEWS_SCRIPTS)/load_block.tcl
+                           $(VIEWS_WORK)/liberty.stamp $(VIEWS_SCRIPTS)/write_liberty.tcl $(VIEWS_SCRIPTS)/load_block.tcl \
+                           $(VIEWS_SCRIPTS)/order_arcs.py
 	$(VIEWS_ENV) VIEWS_CORNERS=$* VIEWS_SPEF=$(VIEWS_DIR)/fec_rx_slow.spef VIEWS_SDC=$< \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@grep '^write_liberty: ' $(VIEWS_WORK)/liberty_$*.log
+	$(PYTHON) $(VIEWS_SCRIPTS)/order_arcs.py $@
 
 # ----------------------------------------------------------------------------
 # Checks of the views
