@@ -133,6 +133,34 @@ Closure did not need a change: hold passes with 13.0 ps at FF. Ordering the
 chains by clock branch and leaf, and a stronger clock gate, would remove most
 of those buffers; neither was done.
 
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit e8def52,
+with an empty build folder, took 6,688 seconds at 8 threads. Its detailed
+router gave the same 417,849 um and 765,129 vias as full5, and sign-off's
+figures equal full5's (setup +30.6 ps, hold +13.0 ps, 47.95 mW, 417,893 um).
+It said::
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL fec_rx (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+The abstract was equal. The three timing models differed only in the order
+of the two timing groups of ``rst_n``, against ``clk`` and against
+``ring_clk``, whose values were equal: write_timing_model orders the arcs of
+a pin with two related clocks differently from run to run. The project
+checks of the same run passed (Vt mix, port registers, reserved tracks,
+scan shift 27 of 27, four-state, and the three view checks). ``lock`` had
+nothing to compare in the clean clone.
+
+Commit 9ac6c9e adds ``flow/views/order_arcs.py``, which sorts each pin's
+timing groups by related pin and timing type after the model is written.
+The ordered models of full5 and of the release build are identical, and
+sign-off's rebuilt check passes 4 of 4 on full5's views with the ordered
+models committed. The release run of 9ac6c9e had not finished when this
+record was written.
+
 Not checked
 ===========
 
