@@ -50,8 +50,8 @@ of 4. The timing models of that build listed the two arcs of `rst_n`
 values. Commit 9ac6c9e sorts each pin's arcs after the model is written
 (flow/views/order_arcs.py), and the ordered models of both builds are
 identical; its own release run has not finished. The project checks of the
-release run passed, and CI (`.ci/run`) passed on a clean clone of e8def52
-with an empty HOME, 9 steps in 1,714 seconds.
+release run passed. CI (`.ci/run`) passed on clean clones of e8def52 and
+9ac6c9e with an empty HOME, 9 steps in 1,714 and 1,278 seconds.
 
 Run full5 (`make signoff SIGNOFF_FLAGS=--record`) says **SIGNOFF PASS**:
 29 checks pass, among them rebuilt (the committed abstract and timing models
