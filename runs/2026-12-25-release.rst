@@ -158,8 +158,12 @@ Commit 9ac6c9e adds ``flow/views/order_arcs.py``, which sorts each pin's
 timing groups by related pin and timing type after the model is written.
 The ordered models of full5 and of the release build are identical, and
 sign-off's rebuilt check passes 4 of 4 on full5's views with the ordered
-models committed. The release run of 9ac6c9e had not finished when this
-record was written.
+models committed.
+
+The release run of 9ac6c9e, on a clean clone with an empty build folder,
+took 6,449 seconds at 8 threads and said SIGNOFF PASS with 29 checks passed,
+rebuilt 4 of 4 and record among them; its figures equal full5's and its
+project checks passed. The one FAIL line in its log is the Vt mix of the routed block before recovery (SLVT 31.5%), which the Vt stage records for the leakage comparison; make signoff exited 0.
 
 Not checked
 ===========

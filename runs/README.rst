@@ -23,6 +23,7 @@ Date        Run                    Stage             WNS (ps)  TNS  Hold   Overf
 2026-12-25  clean clone, release   GDS, PASS         +41       0    +9     0         0       10,484      2026-12-25-slew-eco
 2026-12-25  counter fixes, full5    slew ECO, PASS    +31       0    +13    0         0       10,499      2026-12-25-release
 2026-12-25  release run, e8def52   GDS, FAIL         +31       0    +13    0         0       10,499      2026-12-25-release
+2026-12-25  release run, 9ac6c9e   GDS, PASS         +31       0    +13    0         0       10,499      2026-12-25-release
 ==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).

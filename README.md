@@ -14,9 +14,8 @@ instances sit on one ring, one per PHY port.
 The targets of the requirements and the measured results are listed below,
 from sign-off run full5 of the block rebuilt from synthesis on the flow
 inputs of commit e8def52, routed, after Vt recovery and slew repair
-(runs/2026-12-25-release.rst). A release run of commit e8def52 reproduced the same layout and
-figures, record included, and failed only the comparison of the committed
-timing models (see Status).
+(runs/2026-12-25-release.rst). The release run of commit 9ac6c9e rebuilt the same layout from a
+clean clone and said SIGNOFF PASS at the release bars.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -39,8 +38,15 @@ timing models (see Status).
 
 ## Status
 
-The block signs off at the normal bars (run full5), but the release bars
-have not yet been passed. The release run, `make signoff
+Release 1.0 signs off at the release bars. The release run of commit
+9ac6c9e, `make signoff SIGNOFF_FLAGS=--release` on a clean clone into an
+empty build folder, rebuilt the block in 107 minutes at 8 threads, built the
+views and said **SIGNOFF PASS** (29 checks passed, rebuilt 4 of 4 and record
+among them; lock had no locked copy to compare in the clean clone, and CI's
+lock check passes), and its project checks passed. Run full5 says SIGNOFF PASS at
+the normal bars on the same layout.
+
+The first release run, `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit e8def52 into an empty
 build folder (111 minutes at 8 threads), rebuilt the block with the same
 wire length and vias as full5 and said SIGNOFF FAIL with 28 checks passed,
@@ -48,9 +54,7 @@ record among them (18 of 18 figures within 2%), and one failed: rebuilt, 1
 of 4. The timing models of that build listed the two arcs of `rst_n`
 (against `clk` and against `ring_clk`) in the other order, with equal
 values. Commit 9ac6c9e sorts each pin's arcs after the model is written
-(flow/views/order_arcs.py), and the ordered models of both builds are
-identical; its own release run has not finished. The project checks of the
-release run passed. CI (`.ci/run`) passed on clean clones of e8def52 and
+(flow/views/order_arcs.py). The project checks of that run passed too. CI (`.ci/run`) passed on clean clones of e8def52 and
 9ac6c9e with an empty HOME, 9 steps in 1,714 and 1,278 seconds.
 
 Run full5 (`make signoff SIGNOFF_FLAGS=--record`) says **SIGNOFF PASS**:
@@ -85,10 +89,9 @@ Open: nothing in signoff/pending.
 
 ## Release 1.0
 
-Release 1.0 is the content of commit 9ac6c9e, with the layout of run full5.
-It is not yet confirmed by a release run of its own: the release run of
-e8def52, which built the same layout, failed only the comparison of the
-committed timing models, which 9ac6c9e fixes (Status).
+Release 1.0 is commit 9ac6c9e, with the layout of run full5, which its
+release run rebuilt from a clean clone and signed off at the release bars
+(SIGNOFF PASS, runs/2026-12-25-release.rst). CI passed on the same commit.
 
 The views are built from the final routed block by `make views` (about 4
 minutes, after `make vt`) into build/flow/views: GDS, abstract LEF, Liberty
