@@ -163,5 +163,5 @@ $(VT_GDS): $(FLOW_STAMPS)/vt.stamp
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(VT_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
 	rm -f $(VT_RECORD)
-	-python3 $(FLOW_ROOT)/tests/vt_mix.py --odb $(FINAL_ODB) --label before --record $(VT_RECORD)
+	python3 $(FLOW_ROOT)/tests/vt_mix.py --odb $(FINAL_ODB) --label before --figure-only --record $(VT_RECORD)
 	-python3 $(FLOW_ROOT)/tests/vt_mix.py --odb $(VT_ODB) --label after --record $(VT_RECORD)

@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--odb", default=os.path.join(ROOT, DEFAULT_ODB))
     parser.add_argument("--label", default="final")
     parser.add_argument("--record", help="append the figures to this file")
+    parser.add_argument("--figure-only", action="store_true",
+                        help="record the shares without judging them, as for the block before recovery")
     parser.add_argument("--self-test", action="store_true",
                         help="turn every RVT cell into SLVT in memory; the check must then fail")
     args = parser.parse_args()
@@ -108,6 +110,10 @@ def main():
     if args.record:
         with open(args.record, "a") as handle:
             handle.write(line + "\n")
+
+    if args.figure_only:
+        print(f"figure only ({args.label}), not judged against the Vt mix")
+        return 0
 
     failures = []
     if shares["SLVT"] > SLVT_LIMIT:
