@@ -16,6 +16,12 @@ After the first sign-off, C1 to C7 and the fixes of S1 to S5 were read once more
 requirements, the specification, the interface and the RTL. That reading found the two faults
 L1 and L2 in the counter read path, and nothing else.
 
+The clock gates of release 1.1 (one per bank and one for the root counter's data path) change
+the clocking, so their plan (gates, enables, behaviour in reset, shift and capture, and place in
+the tree) was reviewed in the same way, with the requirements and the plan only, while the RTL
+was written. The review found no fault in the gating logic or its sequencing. Its findings,
+G1 to G7, concern the tree, the scan order, the checks and the power accounting.
+
 Severity is high where a wrong codeword, flag or register value reaches the ports unnoticed,
 medium where traffic is lost or a path cannot close, and low where only a statement is needed.
 
@@ -164,3 +170,54 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
      - unit tests status_sync and status_sync_drift (a core reset falling in each cycle from
        the acknowledge's rise to the request's fall, hold register unchanged), bench run
        counter_read
+   * - G1. A bank gate takes its clock from the leaf of the nearest register, and the registers
+       nearest the symbol banks sit behind the Chien-Forney gate. Codeword 1 is written to bank 1
+       while the Chien-Forney window is closed, the bank gate gets no clock, and 28 of 60 words
+       are lost. Neither the RTL bench nor scan (gates held open) would see it.
+     - high
+     - The flow hangs a bank gate only on a leaf that traces back to ``clk`` through buffers
+       alone and stops with an error otherwise.
+     - ``flow/cts_post.tcl`` (error FLW-906); sign-off gatesim, which runs the bench on the
+       routed netlist with its tree
+   * - G2. The bank gates are connected by hand after the tree is built, so neither the tree
+       builder nor its repair sizes them, and the plan named no check of their slew, of hold at
+       the bank pins or of the clock-gating check.
+     - medium
+     - The gates are connected before the post-tree repair and hold repair, and each gate's
+       size is chosen by the arrival of its branch against the free-running registers.
+     - ``flow/gate_sizing.tcl``; sign-off slack (hold at FF in every mode, clock-gating checks)
+       and electrical (slew); ``tests/clock_report.py`` and ``tests/clock_tree.py`` on the final
+       layout
+   * - G3. Scan chains ordered by clock arrival alone interleave registers from the whole die,
+       about 100 um a hop, which costs metres of wire on a block that has lost a third of M7.
+     - medium
+     - Each chain keeps its strip of the die, and arrival only orders bins of registers inside
+       it, with location ordering each bin.
+     - run record of release 1.1 (wire length and global-route overflow before and after)
+   * - G4. The saving shows in sign-off's power only if the gated clock nets carry the
+       workload's activity. Left unannotated, a clock pin gets the clock's full activity and each
+       bank still shows 2.69 mW.
+     - medium
+     - Sign-off's power check annotates the pins from the workload run and requires at least
+       95% annotated. The bank rows of the power table show whether the saving arrived.
+     - sign-off power (annotated pins); power table of release 1.1
+   * - G5. The clocking text said that the core reset is ORed into every gate's enable, which is
+       not so for the bank gates, and a bank is accessed once more in the first cycle of a
+       reset.
+     - low
+     - The specification's clocking section now says which gates take the reset and that a
+       bank gets at most one edge after a reset arrives. The first codeword after a reset
+       rewrites its bank from word 0.
+     - bench runs config_reset and reset_random
+   * - G6. The test enable is ``scan_mode``, so in capture every gate is held open and a
+       stuck-at fault on an enable cannot be seen.
+     - low
+     - None. The solver and Chien-Forney gates of release 1.0 have the same loss, and each
+       enable is a short OR of register outputs.
+     - stated here
+   * - G7. A start within 22 cycles of the previous one adds a count of the old codeword after
+       ``root_count`` has cleared, with or without the gate.
+     - low
+     - None needed. The decode schedule gives one start per decoded codeword, at least 320
+       cycles apart, and an abandoned codeword gives none.
+     - root counter unit test; bench run early_start

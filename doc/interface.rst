@@ -51,11 +51,12 @@ In functional operation ``scan_en`` and ``scan_mode`` must be held at 0, and
 The block does not detect either input being high outside the scan modes, and
 its outputs are then not specified:
 
-* ``scan_mode`` = 1 holds the clock gates of the key-equation solver and the
-  Chien-Forney unit open, so their registers load in every cycle. Words,
-  uncorrectable flags and counter figures of codewords that are in those units
-  while it is high are not defined. The slicer, framing, buffers and the ring
-  are not gated and keep working.
+* ``scan_mode`` = 1 holds every clock gate open. The registers of the
+  key-equation solver and the Chien-Forney unit then load in every cycle, and
+  words, uncorrectable flags and counter figures of codewords that are in those
+  units while it is high are not defined. The root counter and the six banks
+  load the same values with their gates open as when gated, and the slicer,
+  framing and the ring are not gated, so all of these keep working.
 * ``scan_en`` = 1 turns every scan flip-flop into a shift register stage, so
   every register of the block is undefined.
 

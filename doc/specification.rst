@@ -364,7 +364,9 @@ codeword's first word, which leaves in cycle 368 or later.
 
 The solver works in cycles 8 to 42 and the Chien and Forney array in cycles
 43 to the end of read-out. Both sit behind clock gates whose enable is the
-busy signal of the unit ORed with the core reset.
+busy signal of the unit ORed with the core reset. The root counter's
+coefficient, lane and group registers sit behind a third gate, open from the
+start pulse to the last count (cycles 43 to 66) and in reset.
 
 7 Memories
 ==========
@@ -397,6 +399,11 @@ during the read-out of its own codeword, while the next three codewords use
 the other banks. In each of cycles 7 to 21 one list bank is written and the
 other read.
 
+Each bank is clocked through a clock gate of its own whose enable is the
+bank's chip enable, so a bank sees a clock edge only in a cycle that writes or
+reads it. A symbol bank is accessed in 120 of every 1,280 cycles (60 writes
+and 60 reads per four codeword periods) and a list bank in 16 of every 320.
+
 The kit's model of the 128x64 macro is an empty stub and its 64x21 model ORs a
 write into the old word, so the project has its own simulation models of
 both. A write stores the data as given, and a cycle with the enable low holds
@@ -408,17 +415,51 @@ is an estimate and carries a 10% derate.
 
 The block has two clock domains. The core domain runs on ``clk`` at 1.0 GHz
 and the ring domain on ``ring_clk`` at 100 MHz. The two are asynchronous. The
-core tree has two gated branches, one for the solver and one for the Chien and
-Forney array, each behind a ``clock_gate`` instance whose test enable is
-``scan_mode``.
+core tree has nine gated branches, each behind a ``clock_gate`` instance whose
+test enable is ``scan_mode``. They are listed below with the reason for each.
+The power figures are sign-off's workload run at TT on the release 1.0 layout
+(run record of 2026-12-25, power by unit), and the bank figures rest on the
+typical-only macro views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Gated registers
+     - Enable
+     - Reason
+   * - Key-equation solver
+     - solver busy or core reset
+     - works in cycles 8 to 42 of 320
+   * - Chien and Forney array
+     - start, evaluation window or core reset
+     - works from cycle 43 to the end of read-out
+   * - Root counter coefficient, lane and group registers (449)
+     - start, running, sums valid, counts valid or core reset
+     - works in cycles 43 to 66 of 320, and its registers took 0.6 mW of 47.9 mW
+       clocked on every edge
+   * - Symbol bank 0 to 3, one gate each
+     - the bank's chip enable
+     - the clock pin takes 1.345 pJ an edge, 2.69 mW per bank clocked on every
+       edge, for 120 accesses in 1,280 cycles
+   * - List bank 0 and 1, one gate each
+     - the bank's chip enable
+     - 2.69 mW per bank clocked on every edge, for 16 accesses in 320 cycles
+
+The other units work on every valid cycle (slicer, packer, marker, syndrome
+unit) or are too small for a gate to pay for itself (output packer, decode
+control, ring node).
 
 Every flip-flop has a synchronous reset or none, because the scan flip-flops
 of the kit have no asynchronous reset. Each reset port passes a ``sync_2ff``
 in its own domain, and ``rst_n`` passes a second ``sync_2ff`` in the ring
 domain, so the ring node sees the core reset too. The synchronized core reset
-is ORed into the enable of each clock gate, so gated registers see the reset.
-The minimum reset length of 40 ns covers the ring-domain synchronizer of
-``rst_n``, the clock gates and one more edge.
+is ORed into the enable of the solver, Chien and Forney and root counter gates,
+so their registers see the reset. The bank gates do not take the reset,
+because the banks have none. A bank's chip enable is low from the second
+cycle of a reset, so a bank gets at most one edge, an access already under
+way, after the reset arrives. The minimum reset length of 40 ns covers the
+ring-domain synchronizer of ``rst_n``, the clock gates and one more edge.
 
 The configuration crosses from the ring into the core by a four-phase request
 and acknowledge that is low on both sides when idle. The core applies a new

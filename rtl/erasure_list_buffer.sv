@@ -5,6 +5,7 @@
 module erasure_list_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_mode,
 
   input  logic [20:0] drain_entry,
   input  logic        drain_valid,
@@ -77,8 +78,25 @@ module erasure_list_buffer (
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
+  // A bank is clocked only in the cycles of its chip enable.
+  logic [1:0] bank_clk;
+
+  clock_gate u_clock_gate0 (
+    .clk         (clk),
+    .enable      (bank_ce[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (bank_clk[0])
+  );
+
+  clock_gate u_clock_gate1 (
+    .clk         (clk),
+    .enable      (bank_ce[1]),
+    .test_enable (scan_mode),
+    .gated_clk   (bank_clk[1])
+  );
+
   sram_64x21 u_bank0 (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -87,7 +105,7 @@ module erasure_list_buffer (
   );
 
   sram_64x21 u_bank1 (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),

@@ -158,6 +158,7 @@ module fec_rx #(
   erasure_list_buffer u_erasure_list_buffer (
     .clk         (clk),
     .rst         (rst),
+    .scan_mode   (scan_mode),
     .drain_entry (drain_entry),
     .drain_valid (drain_valid),
     .drain_index (drain_index),
@@ -175,6 +176,7 @@ module fec_rx #(
   symbol_buffer u_symbol_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_mode  (scan_mode),
     .word       (word),
     .word_valid (word_valid),
     .word_addr  (word_addr),
@@ -239,6 +241,7 @@ module fec_rx #(
   root_counter u_root_counter (
     .clk        (clk),
     .rst        (rst),
+    .scan_mode  (scan_mode),
     .start      (decode_start),
     .lambda     (lambda),
     .root_count (root_count)

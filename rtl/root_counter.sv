@@ -9,6 +9,7 @@ module root_counter
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         start,
   input  logic [259:0] lambda,
   output logic [8:0]   root_count
@@ -50,6 +51,22 @@ module root_counter
   end
 
   // ==========================================================================
+  // Data path clock
+  // ==========================================================================
+
+  // The coefficient, lane and group registers are clocked from start to the
+  // last count and in reset. The cycle after the last step, which clears the
+  // coefficients, falls inside that window.
+  logic data_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rst | start | running | sums_valid | counts_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (data_clk)
+  );
+
+  // ==========================================================================
   // Coefficient registers, c_j = lambda_j * alpha^(j*(p*ROOT_PAR - 359))
   // ==========================================================================
 
@@ -60,7 +77,7 @@ module root_counter
     localparam gf_t PRELOAD = gf_alpha(-j * LAST_LOCATOR);
     localparam gf_t STEP    = gf_alpha(j * ROOT_PAR);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (start) begin
         coefficient[j] <= gf_mul_const(lambda[10*j +: 10], PRELOAD);
       end else if (running) begin
@@ -93,7 +110,7 @@ module root_counter
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       lane_sum[q] <= total;
     end
   end
@@ -117,7 +134,7 @@ module root_counter
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       group_count[g] <= zeros;
     end
   end

@@ -5,6 +5,7 @@
 module symbol_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_mode,
 
   input  logic [59:0] word,
   input  logic        word_valid,
@@ -87,9 +88,20 @@ module symbol_buffer (
     end
   end
 
+  // Each bank is clocked only in the cycles that access it. The enable is
+  // also the bank's chip enable, so the bank sees the same edges as before.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic bank_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_ce[bank]),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_clk)
+    );
+
     sram_128x64 u_bank (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (bank_ce[bank]),
       .we    (stage2_write[bank]),
       .addr  (bank_addr[bank]),
