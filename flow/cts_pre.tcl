@@ -7,21 +7,30 @@
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Bank clock pins off the tree
+# Bank clock gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would give the banks a macro tree of their own, clocked well
-# before the registers around them, which costs hold buffers on every bank
-# input. Their clock pins are taken off here and hung on the register tree
-# once it exists (cts_post.tcl).
-set ::bank_clock_pins {}
+# Each bank is clocked through a gate of its own. The tree builder would give
+# the gates a macro tree, clocked well before the registers around the banks,
+# which costs hold buffers on every bank input. The gates' clock pins are
+# taken off here and hung one level above the register leaves once the tree
+# exists (cts_post.tcl).
+set ::bank_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set clock_pin [$inst findITerm clk]
-    set clock_net [$clock_pin getNet]
-    lappend ::bank_clock_pins [list [$inst getName] [$clock_net getName]]
-    $clock_pin disconnect
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL"} {
+        utl::error FLW 908 "cts_pre: the clock of [$inst getName] does not come from a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::bank_gates [list [$gate getName] [$inst getName] [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
 }
 
-utl::info FLW 905 "cts_pre: [llength $::bank_clock_pins] bank clock pins taken off the tree"
+utl::info FLW 905 "cts_pre: [llength $::bank_gates] bank clock gates taken off the tree"

@@ -49,7 +49,8 @@ FLOORPLAN_INPUTS = flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc \
                    flow/reserved_tracks.tcl
 PLACE_INPUTS     = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl \
                    flow/place_picture.py
-CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
+CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/gate_sizing.tcl flow/scan_order.tcl \
+                   flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
 ROUTE_INPUTS     = flow/routing_layers.tcl
 VT_INPUTS        = flow/eco_vt.tcl flow/eco_slew.tcl
 
