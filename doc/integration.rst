@@ -22,34 +22,61 @@ slew repair, by ``make views`` into ``build/flow/views``. ``make signoff``
 builds them too, and sign-off compares the committed abstract and timing
 models with the ones just built. The views are listed below.
 
-=========================  ===============================================  ==========
-File                       Content                                          Committed
-=========================  ===============================================  ==========
-``fec_rx.gds``             final filled stream, the one that sign-off       no
-                           judged
-``fec_rx.lef``             abstract: size, signal pins, supply pins,        yes
-                           obstructions on M1 to M7
-``fec_rx_slow.lib``        timing model at SS, 0.63 V, 100 C                yes
-``fec_rx_typical.lib``     timing model at TT, 0.70 V, 25 C                 yes
-``fec_rx_fast.lib``        timing model at FF, 0.77 V, 0 C                  yes
-``fec_rx.v``               routed netlist with fill, tap and decap cells    no
-                           and supply connections, for timing and LVS
-``fec_rx_nofill.v``        routed netlist without fill, tap, decap cells    no
-                           and supply pins, for flows that need only logic
-``fec_rx_slow.spef``,      parasitics of the final extraction, one for      no
-``fec_rx_fast.spef``       each corner
-``fec_rx_func.sdc``,       stand-alone constraints of each mode             no
+==============================  ===============================================  ==========
+File                            Content                                          Committed
+==============================  ===============================================  ==========
+``fec_rx.gds``                  final filled stream, the one that sign-off       no
+                                judged
+``fec_rx.lef``                  abstract: size, signal pins, supply pins,        yes
+                                obstructions on M1 to M7
+``fec_rx_slow.lib``             timing model at SS, 0.63 V, 100 C                yes
+``fec_rx_typical.lib``          timing model at TT, 0.70 V, 25 C                 yes
+``fec_rx_fast.lib``             timing model at FF, 0.77 V, 0 C                  yes
+``fec_rx_slow_early.lib``       early timing model at SS, for hold               yes
+``fec_rx_typical_early.lib``    early timing model at TT, for hold               yes
+``fec_rx_fast_early.lib``       early timing model at FF, for hold               yes
+``fec_rx.v``                    routed netlist with fill, tap and decap cells    no
+                                and supply connections, for timing and LVS
+``fec_rx_nofill.v``             routed netlist without fill, tap, decap cells    no
+                                and supply pins, for flows that need only logic
+``fec_rx_slow.spef``,           parasitics of the final extraction, one for      no
+``fec_rx_fast.spef``            each corner
+``fec_rx_func.sdc``,            stand-alone constraints of each mode             no
 ``fec_rx_shift.sdc``,
 ``fec_rx_capture.sdc``
-=========================  ===============================================  ==========
+==============================  ===============================================  ==========
 
 Each timing model gives the die area, the clocks ``clk`` and ``ring_clk``,
 every port's arcs, and the leakage at its corner (0.962, 0.791 and 0.787 mW
 at the slow, typical and fast corners). The kit has one set of extraction
-rules, so the slow and fast parasitics are the same file under two names. Each view is written in a session of its own.
-Each timing model comes from a session with one corner loaded and from the
-functional constraints without ``set_driving_cell``, so that no arc carries
-the driving cell of the clock port.
+rules, so the slow and fast parasitics are the same file under two names.
+Each view is written in a session of its own, except that the late and early
+models of a corner share one. Each timing model comes from a session with one
+corner loaded and from the functional constraints without
+``set_driving_cell``, so that no arc carries the driving cell of the clock
+port.
+
+The late model of a corner gives each output the latest clock-to-output
+path. The early model of the same corner (library ``fec_rx_<corner>_early``,
+cell ``fec_rx``) gives the earliest one, and is otherwise the same: pins,
+capacitances, input setup and hold arcs, clock tree paths, area and leakage.
+Its clock-to-output and transition tables hold the block's earliest arrival
+and slew at the port, timed in the same session at each load of the table
+with the output wire included. The table's load is the total on the pin, so
+loads below the pin's own capacitance cannot occur, and those entries only
+extend the line from the bare wire to the next load. The top reads both
+models of a corner, the late one for setup and the early one for hold, for
+example with ``read_liberty -max fec_rx_slow.lib`` and ``read_liberty -min
+fec_rx_slow_early.lib``, or as the setup and hold libraries of its own flow.
+The two models have different library names, so both can be loaded at once.
+The early arcs are earlier than the late ones by up to the figures below,
+at the loads of the table that lie above the pin's capacitance.
+
+======================  ===========  ===========  ===========
+Late minus early, ps    slow         typical      fast
+======================  ===========  ===========  ===========
+Clock to output         48.2         31.9         22.5
+======================  ===========  ===========  ===========
 
 The project's constraints take their port budgets from a procedure of the
 sign-off installation, which counts each budget from the clock pin of the
@@ -63,18 +90,22 @@ slow corner and 163.7 ps at the fast one).
 Each view has a check of its own (``make views-check``): the abstract's pins
 against section 4 and the reserved tracks against section 5, the timing
 models' port arcs against the routed block timed at the same corner (within
-0.5 ps, and the clock-to-output also within the output wire's delay, which the
-model leaves out), and the stand-alone constraints against the slack of the
-sign-off run (within 1 ps).
+0.5 ps, and the late clock-to-output also within the output wire's delay,
+which the late model leaves out), the early models' clock-to-output and
+transition against the block's earliest output paths at every load of the
+table (within 0.5 ps), and the stand-alone constraints against the slack of
+the sign-off run (within 1 ps).
 
 The timing models have the following limits, which the top must allow for:
 
 * The arcs are nominal. The top applies its own 5% OCV derate and clock
   uncertainty, including a derate on the setup and hold arcs.
-* Each output has one clock-to-output arc, the late one, which the top also
-  uses for hold. The block's earliest output path is up to 48 ps
-  earlier at the slow corner and 22 ps at the fast one, so hold at the top
-  is optimistic by that much unless it keeps that margin.
+* The late clock-to-output leaves out the resistance of the output wire,
+  which matters only on the long ``scan_out`` wires at large loads. At the
+  table's largest load (92 fF) the late arc of ``scan_out[7]`` is up to
+  106 ps earlier than the block's earliest path (fast corner), so setup to
+  ``scan_out`` at such a load must keep that margin. The early models include
+  the wire.
 * ``rst_n`` and ``ring_rst_n`` get setup arcs from their synchronizers' first
   stages. The top treats them as asynchronous, as the block's constraints do.
 * Leakage is almost all the banks', from their typical-only views.

@@ -19,7 +19,7 @@ VIEWS_MODES     = func shift capture
 VIEWS_FILES     = $(addprefix $(VIEWS_DIR)/,fec_rx.gds fec_rx.lef fec_rx.v fec_rx_nofill.v \
                     fec_rx_slow.spef fec_rx_fast.spef \
                     $(foreach mode,$(VIEWS_MODES),fec_rx_$(mode).sdc) \
-                    $(foreach corner,$(VIEWS_CORNERS),fec_rx_$(corner).lib))
+                    $(foreach corner,$(VIEWS_CORNERS),fec_rx_$(corner).lib fec_rx_$(corner)_early.lib))
 
 # ----------------------------------------------------------------------------
 # Liberty of the kit by corner
@@ -104,17 +104,20 @@ $(VIEWS_WORK)/fec_rx_func_model.sdc: $(VIEWS_DIR)/fec_rx_func.sdc
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
+# Each session writes the late model and then the early one, whose outputs
+# carry the earliest clock-to-output paths for hold.
 # The arcs of a pin with two related clocks come out in a varying order, so
 # each pin's arcs are sorted before sign-off compares the models.
 # The SPEF of the slow corner serves the typical one too (one extraction).
-$(VIEWS_DIR)/fec_rx_%.lib: $(VIEWS_WORK)/fec_rx_func_model.sdc $(VIEWS_DIR)/fec_rx_slow.spef \
+$(VIEWS_DIR)/fec_rx_%.lib $(VIEWS_DIR)/fec_rx_%_early.lib: $(VIEWS_WORK)/fec_rx_func_model.sdc $(VIEWS_DIR)/fec_rx_slow.spef \
                            $(VIEWS_WORK)/liberty.stamp $(VIEWS_SCRIPTS)/write_liberty.tcl $(VIEWS_SCRIPTS)/load_block.tcl \
-                           $(VIEWS_SCRIPTS)/order_arcs.py
+                           $(VIEWS_SCRIPTS)/write_early_liberty.tcl $(VIEWS_SCRIPTS)/order_arcs.py
 	$(VIEWS_ENV) VIEWS_CORNERS=$* VIEWS_SPEF=$(VIEWS_DIR)/fec_rx_slow.spef VIEWS_SDC=$< \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
-	@grep '^write_liberty: ' $(VIEWS_WORK)/liberty_$*.log
-	$(PYTHON) $(VIEWS_SCRIPTS)/order_arcs.py $@
+	@grep -E '^write_(early_)?liberty: ' $(VIEWS_WORK)/liberty_$*.log
+	$(PYTHON) $(VIEWS_SCRIPTS)/order_arcs.py $(VIEWS_DIR)/fec_rx_$*.lib
+	$(PYTHON) $(VIEWS_SCRIPTS)/order_arcs.py $(VIEWS_DIR)/fec_rx_$*_early.lib
 
 # ----------------------------------------------------------------------------
 # Checks of the views

@@ -67,3 +67,8 @@ set writer [open $target w]
 puts -nonewline $writer $header$text
 close $writer
 puts "write_liberty: $target"
+
+# ----------------------------------------------------------------------------
+# Early model
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/write_early_liberty.tcl

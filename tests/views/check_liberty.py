@@ -7,9 +7,9 @@
 # check's floor, which covers the model's five-decimal rounding. The model
 # carries an output net's capacitance as the pin's capacitance but not the
 # net's resistance, so its clock to output may fall short of the block's late
-# arrival by the delay of that wire, and 0.5 ps more. The model has the late
-# clock to output only, which the top reads for hold too, so the block's early
-# one is reported beside it.
+# arrival by the delay of that wire, and 0.5 ps more. The early model's clock
+# to output and transition are the block's earliest arrival and slew at the
+# port, so they must agree within 0.5 ps at every load of the table.
 
 import argparse
 import concurrent.futures
@@ -20,7 +20,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sta_session import CORNERS, load_script, run_sta  # noqa: E402
+from sta_session import CORNERS, SPEF, load_script, run_sta  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 DEFAULT_VIEWS = "build/flow/views"
@@ -122,12 +122,12 @@ def model_arcs(path):
             for table in timing.groups:
                 edge = "rise" if "rise" in table.kind else "fall"
                 if table.kind.endswith("transition"):
-                    continue
+                    edge += "_transition"
                 values = numbers(table.attrs["values"][0])
                 index = numbers(table.attrs["index_1"][0]) if "index_1" in table.attrs else None
                 arc[edge] = (index, values) if index else values[0]
             arcs[(name, clock, kind)] = arc
-    figures = {"area": float(cell.attrs["area"][0]),
+    figures = {"library": library.args[0], "area": float(cell.attrs["area"][0]),
                "leakage": float(cell.attrs.get("cell_leakage_power", ["nan"])[0]),
                "clocks": sorted(pin.args[0] for pin in pins if pin.attrs.get("clock") == ["true"])}
     return arcs, capacitance, figures
@@ -241,28 +241,94 @@ foreach clock {clk ring_clk} {
         }
     }
 }
+
+# Earliest clock to output at each load of the model's table, less the pin's
+# own capacitance. A load set after a timing update leaves the output net's
+# parasitics stale, so the output nets' SPEF is read again after each one.
+set step 0
+foreach load {LOADS} {
+    foreach {port capacitance clock} {EARLY_OUTPUTS} {
+        set_load [expr {max($load - $capacitance, 0.0)}] [get_ports $port]
+    }
+    read_spef {OUTPUT_SPEF}
+    foreach {port capacitance clock} {EARLY_OUTPUTS} {
+        foreach edge {rise fall} {
+            set path [first_path -${edge}_to [get_ports $port] -from [get_clocks $clock] -path_delay min]
+            if {$path ne ""} {
+                set slew [get_property [get_ports $port] slew_min_$edge]
+                puts "EARLY $port $clock $edge $step [ps [$path data_arrival_time]] $slew"
+            }
+        }
+    }
+    incr step
+}
 puts "SESSION END"
 """
 
 
-def measure(views, corner, arcs, folder):
+def output_nets_spef(source, target):
+    """Copies the header of a SPEF and the nets that drive an output port."""
+    count = 0
+    net = None
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*D_NET "):
+                net = [line]
+                driven = False
+            elif net is None:
+                writer.write(line)
+            else:
+                net.append(line)
+                words = line.split()
+                if words[:1] == ["*P"] and words[2:3] == ["O"]:
+                    driven = True
+                elif words[:1] == ["*END"]:
+                    if driven:
+                        writer.writelines(net)
+                        count += 1
+                    net = None
+    return count
+
+
+def table_loads(arcs):
+    """The one load axis of every clock-to-output table."""
+    axes = {tuple(arc[edge][0]) for key, arc in arcs.items() if key[2] == "rising_edge"
+            for edge in ("rise", "fall") if isinstance(arc.get(edge), tuple)}
+    if len(axes) != 1:
+        raise ValueError(f"clock-to-output tables on {len(axes)} load axes")
+    return list(axes.pop())
+
+
+def measure(views, corner, arcs, capacitance, loads, folder):
     inputs = sorted({(port, clock) for port, clock, kind in arcs if kind in ("setup_rising", "hold_rising")})
     outputs = sorted({(port, clock) for port, clock, kind in arcs if kind == "rising_edge"})
+    output_spef = os.path.join(folder, f"outputs_{corner}.spef")
+    count = output_nets_spef(os.path.join(views, SPEF[corner]), output_spef)
+    if count != len(outputs):
+        raise ValueError(f"{SPEF[corner]} has {count} nets on outputs for {len(outputs)} outputs")
     script = load_script(views, corner, "fec_rx_nofill.v") + (
         MEASURE_SCRIPT.replace("{SDC_COPY}", os.path.join(folder, f"model_{corner}.sdc"))
         .replace("{SDC}", os.path.join(views, "work", "fec_rx_func_model.sdc"))
         .replace("{INPUTS}", "{" + " ".join(f"{{{port}}} {clock}" for port, clock in inputs) + "}")
-        .replace("{OUTPUTS}", "{" + " ".join(f"{{{port}}} {clock}" for port, clock in outputs) + "}"))
+        .replace("{OUTPUTS}", "{" + " ".join(f"{{{port}}} {clock}" for port, clock in outputs) + "}")
+        .replace("{LOADS}", "{" + " ".join(f"{load:g}" for load in loads) + "}")
+        .replace("{EARLY_OUTPUTS}", "{" + " ".join(f"{{{port}}} {capacitance[port]:g} {clock}"
+                                                    for port, clock in outputs) + "}")
+        .replace("{OUTPUT_SPEF}", output_spef))
     lines = run_sta(script, os.path.join(folder, f"liberty_{corner}.log"))
     measured = {}
     insertion = {}
+    early = {}
     for line in lines:
         words = line.split()
         if words[:1] == ["ARC"]:
             measured.setdefault(tuple(words[1:4]), {})[words[4]] = [float(value) for value in words[5:]]
         elif words[:1] == ["INSERTION"]:
             insertion[(words[1], words[2])] = (int(words[3]), float(words[4]), float(words[5]))
-    return measured, insertion
+        elif words[:1] == ["EARLY"]:
+            early.setdefault((words[1], words[2]), {}).setdefault(words[3], {})[int(words[4])] = \
+                (float(words[5]), float(words[6]))
+    return measured, insertion, early
 
 
 # ----------------------------------------------------------------------------
@@ -324,14 +390,74 @@ def compare(corner, arcs, capacitance, figures, measured, insertion, load):
     return failures, ranges
 
 
+def compare_early(corner, late, early, early_path, measured, loads):
+    """The early model against the late one and the block's earliest outputs."""
+    if early is None:
+        return [f"{corner}: no early model {early_path}"], {}
+    arcs, capacitance, figures = late
+    early_arcs, early_capacitance, early_figures = early
+    failures = []
+    ranges = {}
+
+    library = f"fec_rx_{corner}_early"
+    if early_figures["library"] != library:
+        failures.append(f"{corner}: early model is library {early_figures['library']}, not {library}")
+    for pin in sorted(set(capacitance) | set(early_capacitance)):
+        if capacitance.get(pin) != early_capacitance.get(pin):
+            failures.append(f"{corner}: {pin} capacitance {early_capacitance.get(pin)} in the early model, "
+                            f"{capacitance.get(pin)} in the late one")
+    for figure in ("area", "clocks"):
+        if early_figures[figure] != figures[figure]:
+            failures.append(f"{corner}: {figure} {early_figures[figure]} in the early model, "
+                            f"{figures[figure]} in the late one")
+    for key in sorted(key for key in set(arcs) | set(early_arcs) if key[2] != "rising_edge"):
+        if arcs.get(key) != early_arcs.get(key):
+            failures.append(f"{corner}: {key[2]} arc {key[0]} to {key[1]} differs between the early and late models")
+    for key in sorted(key for key in set(early_arcs) - set(arcs) if key[2] == "rising_edge"):
+        failures.append(f"{corner}: early arc of {key[0]}, which has none in the late model")
+
+    tables = ("rise", "fall", "rise_transition", "fall_transition")
+    for key in sorted(key for key in arcs if key[2] == "rising_edge"):
+        port, clock, kind = key
+        arc = early_arcs.get(key, {})
+        if not all(isinstance(arc.get(table), tuple) for table in tables):
+            failures.append(f"{corner}: {port} has no early clock-to-output arc")
+            continue
+        for edge in ("rise", "fall"):
+            points = measured.get((port, clock), {}).get(edge, {})
+            if len(points) != len(loads):
+                failures.append(f"{corner}: early {port} {edge} from {clock} not timed at every load")
+                continue
+            # Loads up to the pin's own capacitance are all timed as the bare
+            # wire, which the model must give at that capacitance.
+            totals = sorted({max(load, capacitance[port]) for load in loads})
+            for total in totals:
+                step = next(step for step, load in enumerate(loads) if max(load, capacitance[port]) == total)
+                arrival, slew = points[step]
+                model = interpolate(arc[edge], total)
+                transition = interpolate(arc[edge + "_transition"], total)
+                ranges.setdefault(("early_arc", clock), []).append(model - arrival)
+                ranges.setdefault(("early_slew", clock), []).append(transition - slew)
+                ranges.setdefault(("late_early", clock), []).append(interpolate(arcs[key][edge], total) - arrival)
+                if abs(model - arrival) > CHECK_TOLERANCE:
+                    failures.append(f"{corner}: early {port} {edge} from {clock} at {total:.2f} fF: "
+                                    f"model {model:.2f} ps, block {arrival:.2f} ps")
+                if abs(transition - slew) > CHECK_TOLERANCE:
+                    failures.append(f"{corner}: early {port} {edge} transition at {total:.2f} fF: "
+                                    f"model {transition:.2f} ps, block {slew:.2f} ps")
+    return failures, ranges
+
+
 LABELS = [("insertion", "insertion"), ("port_insertion", "insertion, port regs"), ("setup_rising", "setup"),
           ("hold_rising", "hold"), ("rising_edge", "clock to output"), ("output_wire", "output wire"),
-          ("late_output", "model - late output"), ("early_output", "model - early output")]
+          ("late_output", "model - late output"), ("early_output", "model - early output"),
+          ("late_early", "late arc - earliest"), ("early_arc", "early arc - earliest"),
+          ("early_slew", "early slew - earliest")]
 
 
 def report(corner, figures, ranges, load):
     print(f"{corner}: area {figures['area']:.1f} um2, leakage {figures['leakage'] / 1e9:.3f} mW, "
-          f"outputs at {load:g} fF")
+          f"outputs at {load:g} fF, early arcs at every load of the table")
     for clock in figures["clocks"]:
         for kind, label in LABELS:
             values = ranges.get((kind, clock))
@@ -348,53 +474,65 @@ def output_load(views):
     return float(match.group(1))
 
 
-def check_corner(views, corner, liberty, folder):
-    arcs, capacitance, figures = model_arcs(liberty)
+def check_corner(views, corner, folder, models):
+    """Times the block once and compares each (late, early) pair of models."""
+    arcs, capacitance, figures = model_arcs(os.path.join(views, f"fec_rx_{corner}.lib"))
     load = output_load(views)
-    measured, insertion = measure(views, corner, arcs, folder)
-    failures, ranges = compare(corner, arcs, capacitance, figures, measured, insertion, load)
-    return failures, ranges, figures, load
+    loads = table_loads(arcs)
+    measured, insertion, early_measured = measure(views, corner, arcs, capacitance, loads, folder)
+    results = []
+    for late_path, early_path in models:
+        late = model_arcs(late_path)
+        early = model_arcs(early_path) if os.path.isfile(early_path) else None
+        failures, ranges = compare(corner, *late, measured, insertion, load)
+        found, early_ranges = compare_early(corner, late, early, early_path, early_measured, loads)
+        ranges.update(early_ranges)
+        results.append((failures + found, ranges, late[2], load))
+    return results
 
 
-def run(views, corners, threads, shift=None):
-    failures = []
+def run(views, corners, threads, cases):
+    """cases(corner, folder) gives the (late, early) pairs of a corner. Returns
+    the failures, ranges, cell figures and load of each pair, by corner."""
+    outcome = {}
     work = tempfile.mkdtemp(prefix="check_liberty_", dir=os.path.join(views, "work"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(threads, len(corners)))) as pool:
         jobs = {}
         for corner in corners:
-            liberty = os.path.join(views, f"fec_rx_{corner}.lib")
-            if shift is not None:
-                liberty = shift_setup(liberty, os.path.join(work, f"shifted_{corner}.lib"), shift)
-            jobs[corner] = pool.submit(check_corner, views, corner, liberty, work)
-        for corner in corners:
             try:
-                found, ranges, figures, load = jobs[corner].result()
+                jobs[corner] = pool.submit(check_corner, views, corner, work, cases(corner, work))
+            except (OSError, ValueError) as error:
+                outcome[corner] = [([f"{corner}: {error}"], {}, {}, 0.0)]
+        for corner in jobs:
+            try:
+                results = jobs[corner].result()
             except (OSError, RuntimeError, ValueError, KeyError) as error:
-                failures.append(f"{corner}: {error}")
+                outcome[corner] = [([f"{corner}: {error}"], {}, {}, 0.0)]
                 continue
-            report(corner, figures, ranges, load)
-            failures += found
-    for line in failures[:40]:
-        print("FAIL  " + line)
-    if len(failures) > 40:
-        print(f"FAIL  {len(failures) - 40} more")
-    if not failures:
-        print(f"PASS  model arcs agree with the block at {', '.join(corners)}")
+            outcome[corner] = results
+    if all(result[0] == [] for corner in outcome for result in outcome[corner]):
         shutil.rmtree(work, ignore_errors=True)
-    return failures
+    return outcome
+
+
+def print_failures(failures, limit):
+    for line in failures[:limit]:
+        print("FAIL  " + line)
+    if len(failures) > limit:
+        print(f"FAIL  {len(failures) - limit} more")
 
 
 # ----------------------------------------------------------------------------
-# Self-test: a model whose setup arcs are 5 ps too small
+# Self-test: bad models that the check must fail
 # ----------------------------------------------------------------------------
 def shift_setup(source, target, shift):
+    """Every setup arc lowered by shift."""
     with open(source) as handle:
         text = handle.read()
 
     def lower(match):
-        body = re.sub(r'values\("(-?[0-9.]+)"\)', lambda value: f'values("{float(value.group(1)) - shift:.5f}")',
+        return re.sub(r'values\("(-?[0-9.]+)"\)', lambda value: f'values("{float(value.group(1)) - shift:.5f}")',
                       match.group(0))
-        return body
 
     text, count = re.subn(r"timing_type : setup_rising;.*?\n      \}", lower, text, flags=re.S)
     if count == 0:
@@ -404,12 +542,88 @@ def shift_setup(source, target, shift):
     return target
 
 
+FIRST_OUTPUT_ARC = re.compile(r'pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : [0-9.]+;'
+                              r'(\s*timing\(\) \{.*?\n      \})', re.S)
+
+
+def shift_output(source, target, shift):
+    """The clock to output of the first output raised by shift, the unsafe way for hold."""
+    with open(source) as handle:
+        text = handle.read()
+    match = FIRST_OUTPUT_ARC.search(text)
+    if not match:
+        raise ValueError(f"{source}: no clock-to-output arc to shift")
+
+    def raise_table(table):
+        values = ",".join(f"{float(value) + shift:.5f}" for value in table.group(2).split(","))
+        return f'{table.group(1)}values("{values}")'
+
+    arc = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]+"\);\s*)values\("([^"]+)"\)',
+                 raise_table, match.group(2))
+    with open(target, "w") as handle:
+        handle.write(text[:match.start(2)] + arc + text[match.end(2):])
+    return match.group(1)
+
+
+def drop_output(source, target):
+    """The first output without its clock-to-output arc."""
+    with open(source) as handle:
+        text = handle.read()
+    match = FIRST_OUTPUT_ARC.search(text)
+    if not match:
+        raise ValueError(f"{source}: no clock-to-output arc to remove")
+    with open(target, "w") as handle:
+        handle.write(text[:match.start(2)] + text[match.end(2):])
+    return match.group(1)
+
+
+def self_test(views, corner, threads):
+    late = os.path.join(views, f"fec_rx_{corner}.lib")
+    early = os.path.join(views, f"fec_rx_{corner}_early.lib")
+    expected = []
+
+    def cases(corner, folder):
+        shifted = os.path.join(folder, f"shifted_{corner}.lib")
+        moved = os.path.join(folder, f"moved_{corner}_early.lib")
+        dropped = os.path.join(folder, f"dropped_{corner}_early.lib")
+        shift_setup(late, shifted, SELF_TEST_SHIFT)
+        moved_port = shift_output(early, moved, SELF_TEST_SHIFT)
+        dropped_port = drop_output(early, dropped)
+        expected[:] = [
+            ("setup arcs 5 ps low", "setup_rising"),
+            ("the late model as the early one", "fF: model"),
+            (f"early arc of {moved_port} 5 ps late", f"early {moved_port} "),
+            (f"{dropped_port} without its early arc", f"{dropped_port} has no early clock-to-output arc"),
+            ("no early model", f"{corner}: no early model"),
+        ]
+        return [(shifted, early), (late, late), (late, moved), (late, dropped),
+                (late, os.path.join(folder, "missing_early.lib"))]
+
+    outcome = run(views, [corner], threads, cases)
+    results = outcome[corner]
+    if len(results) != len(expected):
+        print_failures(results[0][0], 40)
+        print("self-test: the check did not run, so it is broken")
+        return False
+    broken = False
+    for (label, marker), result in zip(expected, results):
+        caught = [line for line in result[0] if marker in line]
+        print(f"self-test: {label}: {len(caught)} failing lines")
+        print_failures(caught, 3)
+        if not caught:
+            print(f"self-test: {label} passed, so the check is broken")
+            broken = True
+    return not broken
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing model arcs against the block's port timing")
     parser.add_argument("--views", default=os.path.join(ROOT, DEFAULT_VIEWS))
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--threads", type=int, default=3, help="corners timed at once")
-    parser.add_argument("--self-test", action="store_true", help="lower every setup arc by 5 ps; the check must fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="bad setup arcs, a late model as the early one, an early arc shifted and one "
+                             "removed, and no early model; the check must fail on each")
     args = parser.parse_args()
 
     args.views = os.path.abspath(args.views)
@@ -417,13 +631,23 @@ def main():
         print("FAIL  no sta on the path")
         sys.exit(1)
     if args.self_test:
-        corners = args.corners[:1]
-        failures = run(args.views, corners, args.threads, shift=SELF_TEST_SHIFT)
-        caught = [line for line in failures if "setup_rising" in line]
-        print(f"self-test: {len(caught)} shifted setup arcs failed" if caught
-              else "self-test: the shifted setup arcs passed, so the check is broken")
-        sys.exit(0 if caught else 1)
-    sys.exit(1 if run(args.views, args.corners, args.threads) else 0)
+        sys.exit(0 if self_test(args.views, args.corners[0], args.threads) else 1)
+
+    def cases(corner, folder):
+        return [(os.path.join(args.views, f"fec_rx_{corner}.lib"),
+                 os.path.join(args.views, f"fec_rx_{corner}_early.lib"))]
+
+    outcome = run(args.views, args.corners, args.threads, cases)
+    failures = []
+    for corner in args.corners:
+        for found, ranges, figures, load in outcome[corner]:
+            if figures:
+                report(corner, figures, ranges, load)
+            failures += found
+    print_failures(failures, 40)
+    if not failures:
+        print(f"PASS  late and early model arcs agree with the block at {', '.join(args.corners)}")
+    sys.exit(1 if failures else 0)
 
 
 main()
