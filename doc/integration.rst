@@ -180,8 +180,9 @@ after Vt recovery, and the banks 0.773 mW.
 ===================
 
 ``clk`` enters on the south edge and drives a tree with one free-running
-branch, two gated branches (key-equation solver and Chien-Forney unit) and the
-six bank clock pins. ``ring_clk`` enters on the north edge. The insertion delays
+branch, three gated branches (key-equation solver, Chien-Forney unit and root
+counter) and six bank clock gates, each of which drives one bank clock pin
+and hangs on the free branch above its leaves. ``ring_clk`` enters on the north edge. The insertion delays
 from the clock pins to the sinks are listed below, from the timing models
 (nominal, without the clock port's driving cell). The top balances its tree
 against the range at the port registers.
