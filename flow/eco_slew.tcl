@@ -370,7 +370,17 @@ foreach inst [$block getInsts] {
 foreach inst $moving {
     $inst setPlacementStatus PLACED
 }
+
+# A new cell that abuts a locked one can cover the only access point of the
+# neighbour's pin, and the router then stops (DRT-1231). One free site on
+# each side of the new and resized cells avoids that.
+foreach inst $moving {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $moving {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -393,14 +403,72 @@ foreach name [dict keys $split_nets] {
     set net [[[$block findInst $name] findITerm Y] getNet]
     dict set changed_nets [$net getName] $net
 }
+
+utl::info FLW 937 "eco_slew: [dict size $changed_nets] nets routed again"
 dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_slew_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a cell
+# that no change touched, where the Vt swap gave the cell a new master among
+# old wires. The data wires of that cell and of its neighbours are then taken
+# off and the route runs again, at most three times. Clock wires stay, since
+# the tree's nets rerouted beside the rails left spacing markers.
+proc reroute_around {block names margin} {
+    set nets [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 939 "eco_slew: no instance $name"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+                [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    return [dict size $nets]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_slew_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $route_log] {
+        lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {$attempt > 3 || [llength $names] == 0} {
+        error $message
+    }
+    set count [reroute_around $block $names [expr {round(2.0 * $dbu)}]]
+    utl::warn FLW 938 "eco_slew: route stopped at [join $names {, }]; $count nets around them taken off, attempt [expr {$attempt + 1}]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
