@@ -12,7 +12,9 @@ sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
 figures below come from sign-off run full5 and the views built from its
-layout, which is the layout of release 1.0.
+layout, which is the layout of release 1.0. The views committed in views/
+are those of run full6, the release 1.1 candidate, which is not signed off;
+its figures were not yet carried into these notes.
 
 2 Views
 =======

@@ -9,122 +9,104 @@ at one codeword every 320 cycles, with a constant latency of 68 cycles.
 A 100 MHz register ring carries its configuration and counters. Four
 instances sit on one ring, one per PHY port.
 
-![fec_rx routed after Vt recovery and slew repair, sign-off run full5](runs/fec_rx_routed.png)
+![fec_rx routed after Vt recovery and slew repair, run full6](runs/fec_rx_routed.png)
 
-The targets of the requirements and the measured results are listed below,
-from sign-off run full5 of the block rebuilt from synthesis on the flow
-inputs of commit e8def52, routed, after Vt recovery and slew repair
-(runs/2026-12-25-release.rst). The release run of commit 9ac6c9e rebuilt the same layout from a
-clean clone and said SIGNOFF PASS at the release bars.
+Release 1.0 (commit 9ac6c9e, layout of run full5) is the signed-off
+release. Release 1.1 recovers power and area with clock gates on the six
+banks and the root counter, a scan order set by the clock tree, and early
+timing models; its layout, run full6 on the flow inputs of commit 75c6023,
+is not signed off (see Status). The targets and the measured results of
+both are listed below, from sign-off's report of each run
+(runs/2026-12-25-release.rst, runs/2026-12-26-release-1.1.rst).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Throughput | 320 cycles per codeword | 320 (bench run workload) |
-| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +30.6 ps, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed |
-| Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% (tests/vt_mix.py) |
-| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery |
-| Static IR drop | 2% per rail | 1.66% |
-| Power, sustained workload | | 47.9 mW |
-| Routing, DRC, LVS | no marker | 0, 0, pass |
-| Register clock slew at TT | 60 ps | 43.5 ps |
-| Clock skew at the port registers | 50 ps | 9.5 ps slow (tests/clock_report.py) |
-| Reserved M7 tracks | every third track open | 1,228 open, no wire, straps at M7 spacing |
-| Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors below) |
+| Target | Limit | Release 1.0, full5 | Release 1.1 candidate, full6 |
+|---|---|---|---|
+| Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 |
+| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +30.6 ps, every mode | +40.6 ps, every mode |
+| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +11.9 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,503 placed |
+| Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.7%, RVT 94.8% |
+| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery |
+| Static IR drop | 2% per rail | 1.66% | 0.54% |
+| Power, sustained workload, TT | at most 38.3 mW for 1.1 | 47.9 mW | 31.8 mW (bank figures are estimates) |
+| Hold buffers | at most 500 for 1.1 | 2,044 | 475 inserted, 311 in the final block |
+| Standard-cell area | below 1.0 for 1.1 | 10,499 um2 | 10,376 um2 |
+| Routing, DRC, LVS | no marker | 0, 0, pass | 0, 0, pass |
+| Register clock slew at TT | 60 ps | 43.5 ps | 26.2 ps |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
 ## Status
 
-Release 1.0 signs off at the release bars. The release run of commit
-9ac6c9e, `make signoff SIGNOFF_FLAGS=--release` on a clean clone into an
-empty build folder, rebuilt the block in 107 minutes at 8 threads, built the
-views and said **SIGNOFF PASS** (29 checks passed, rebuilt 4 of 4 and record
-among them; lock had no locked copy to compare in the clean clone, and CI's
-lock check passes), and its project checks passed. Run full5 says SIGNOFF PASS at
-the normal bars on the same layout.
+Release 1.0 signs off. Release 1.1 is not signed off: sign-off of run
+full6 (`make signoff SIGNOFF_FLAGS=--record`, flow inputs of commit
+75c6023) says **SIGNOFF FAIL**, with 27 checks passed and two failed:
 
-The first release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit e8def52 into an empty
-build folder (111 minutes at 8 threads), rebuilt the block with the same
-wire length and vias as full5 and said SIGNOFF FAIL with 28 checks passed,
-record among them (18 of 18 figures within 2%), and one failed: rebuilt, 1
-of 4. The timing models of that build listed the two arcs of `rst_n`
-(against `clk` and against `ring_clk`) in the other order, with equal
-values. Commit 9ac6c9e sorts each pin's arcs after the model is written
-(flow/views/order_arcs.py). The project checks of that run passed too. CI (`.ci/run`) passed on clean clones of e8def52 and
-9ac6c9e with an empty HOME, 9 steps in 1,714 and 1,278 seconds.
+- electrical, port_buffers: `scan_in[0]`, `scan_in[1]`, `scan_in[2]` and
+  `scan_in[7]` meet the first flop's SI with no buffer. The scan ports never
+  had an input buffer of their own; in release 1.0 the hold buffers of every
+  chain's first shift path stood in for one, and the new chain order needs
+  none on four chains. It stands in signoff/pending. The fix, a buffer
+  behind each scan_in port in flow/scan_order.tcl, is not made.
+- rebuilt: the views of full6 were not yet committed at that time. They are
+  committed now, and `signoff run --only rebuilt` passes 7 of 7 on them.
 
-Run full5 (`make signoff SIGNOFF_FLAGS=--record`) says **SIGNOFF PASS**:
-29 checks pass, among them rebuilt (the committed abstract and timing models
-equal the ones just built); frozen, antenna, levels and faults have nothing
-to judge, and record was written to runs/signoff.csv. The project's own
-checks in the same `make signoff` pass: Vt mix, clock skew and insertion at
-the port registers, reserved M7 tracks, the clock tree record, the scan-shift
-simulation (27 of 27), the four-state run and the three checks of the views.
-The pending list is empty.
+No release run of release 1.1 was made. runs/signoff.csv holds full6's
+figures, written by that run.
 
-Closed:
-- Specification, interface, design review and integration notes (doc/), the
-  reference model (model/) and its tests.
-- The whole RTL at full size, its unit tests and the top-level bench, with
-  100% coverage and the mutant bars met; coverage and mutants run in CI.
-- RTL freeze, as of commit 92686d1, with the outline fixed at core
-  231.336 x 114.480 um, die 235.656 x 118.800 um, 46.0% starting
-  utilization (specification, section 10.1, which draws the placed units).
-  Changes since: the counter read faults L1 (a torn value across a reset) and
-  L2 (the snapshot hold register rewritten in a core reset), found by a
-  reading of the later changes, fixed with tests that fail on the old RTL
-  (design review, L1 and L2).
-- Constraints by mode, the flow to GDS, Vt recovery and slew repair by ECO on
-  the routed block (clock pins judged at TT), M7 straps centred on their
-  tracks next to the reserved tracks, and the project's own floorplan,
-  scan-shift, four-state, Vt mix, clock and reserved-track checks.
-- Hand-off views by `make views`, their checks, and the released abstract
-  and timing models in views/.
+Closed by release 1.1 work:
+- The power of release 1.0 by unit (runs/2026-12-25-power.rst): the banks'
+  clock pins took 16.1 of 47.9 mW.
+- Clock gates for the six banks and the root counter's data path, with
+  their review (design review, G1 to G7) and unit tests that count edges and
+  fail with each enable forced high. RTL freeze stays declared at commit
+  92686d1; these gates are the RTL changes since, and their reason is the
+  power record. Bench 16 of 16, coverage 100%, mutants 30 of 30 and 18 of
+  20, four-state, equivalence, crossings and gatesim pass.
+- Clock tree: bank gates hung above the register leaves, 35 ps ahead of the
+  registers, unit gates sized to the free branch, and scan chains stitched
+  again by clock arrival once the tree is built. Hold buffers fell from
+  2,044 to 475 inserted.
+- Early timing models: one per corner (views/fec_rx_*_early.lib), checked
+  against the block's earliest paths within 0.5 ps, with a self-test.
+- The Vt mix before recovery is printed as a figure, not judged.
+- Power 31.8 mW (target at most 38.3), setup +40.6 ps (at least +30.6),
+  hold +11.9 ps, standard-cell area 10,376 um2 (below 10,499), in run full6.
 
-Open: nothing in signoff/pending.
-
-## Release 1.0
-
-Release 1.0 is commit 9ac6c9e, with the layout of run full5, which its
-release run rebuilt from a clean clone and signed off at the release bars
-(SIGNOFF PASS, runs/2026-12-25-release.rst). CI passed on the same commit.
-
-The views are built from the final routed block by `make views` (about 4
-minutes, after `make vt`) into build/flow/views: GDS, abstract LEF, Liberty
-at the slow, typical and fast corners, the routed netlist with and without
-fill, SPEF and stand-alone SDC of each mode. `make views-check` checks them,
-and `make signoff` builds and checks them as well. The abstract and the
-timing models are committed in views/. The fec_rx integration notes describe
-each view and how to place, supply, clock and constrain the block.
+Open:
+- The scan_in port buffers above, then a new run, its record, and the
+  release run of release 1.1 on a clean clone with CI on the same commit.
+- The slew repair's route stops on one flop that the Vt swap gave a new
+  master (DRT-1231) and routes only on a retry that takes off the data wires
+  around it (runs/2026-12-26-release-1.1.rst); the cause was not found.
+- The integration notes still give full5's figures; the committed views are
+  full6's.
 
 Known weaknesses:
 - Two control mutants survive the bench (18 of 20 caught, bar 14) and are
-  argued equivalent, not proved by a tool. Mutant 94 (`stat_valid` stuck at
-  1) only lets the counters add zeros, because the status fields are zero
-  whenever `stat_valid` is low. Mutant 109 removes the decision's test of the
-  root count against the locator's degree: once the length test passes the
-  degree is at most L and the root count at most the degree, so the test of
-  the root count against L covers it. The model test of the decision rules
-  checks this bound on 340 patterns beyond correction, and a scratch sweep of
-  560,000 patterns found no codeword that only this test flags.
-- `scan_mode` or `scan_en` high in functional operation leaves the outputs
-  unspecified (fec_rx interface, section 2); that case was not simulated.
+  argued equivalent, not proved by a tool (mutants 94 and 109; see the
+  release 1.0 record).
+- `scan_mode` or `scan_en` high in functional operation was not simulated.
 - Timing and power through the six banks are estimates: the fakeram views
-  are typical only and serve every corner, and the banks' power and leakage
-  are what Liberty and the configured macro figures give.
-- The timing models are nominal and have one, late, clock-to-output arc per
-  output, which the top also uses for hold; the block's earliest output
-  paths are up to 48 ps earlier at the slow corner (integration notes,
-  section 2).
+  are typical only and serve every corner.
+- The test enable of every clock gate is `scan_mode`, so a stuck-at fault on
+  a gate's enable cannot be seen in capture (design review, G6).
 - The 40 ns reset with late-resolving synchronizers was not simulated in the
-  snapshot unit test, which uses the plain two-flop model.
-- About 94% of the roughly 2,000 hold buffers come from the clock arrival
-  spread on scan shift paths (runs/2026-12-25-release.rst); closure did not
-  need a change.
+  snapshot unit test.
+
+CI (`.ci/run` on a clean clone with an empty HOME) passed on commit
+75c6023 in 1,866 seconds (9 steps). The later commits change documents, views, runs and signoff/pending only.
+
+## Release 1.0
+
+Release 1.0 is commit 9ac6c9e, with the layout of run full5. Its release
+run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone into an empty
+build folder, rebuilt the block in 107 minutes at 8 threads and said
+**SIGNOFF PASS** (29 checks, rebuilt 4 of 4 and record among them), and its
+project checks passed (runs/2026-12-25-release.rst). CI passed on the same
+commit. Release 1.0 stays buildable from its commit.
 
 ## Use
 
