@@ -95,6 +95,14 @@ routed, to RVT. The attempts were, in order:
 Result
 ======
 
+The project checks of the same ``make signoff`` passed: Vt mix, port register
+skew and insertion, reserved M7 tracks, the clock tree record, scan shift
+(27 of 27, every chain after the tree order), four-state, and the three view
+checks, the early models among them. ``tests/clock_tree.py`` gave, at the
+slow corner on extracted parasitics, the free branch 287.1 to 328.3 ps (mean
+307.8), the three gated branches within 291.8 to 315.3 ps and the banks
+264.0 to 314.1 ps.
+
 Run full6 rebuilt flow variant base from synthesis (8 threads) on the flow
 inputs of commit 75c6023 and ran ``make signoff SIGNOFF_FLAGS=--record``.
 Sign-off said::
@@ -210,6 +218,9 @@ Not done or not checked
 - The slew repair's route needed a retry around one flop that the Vt swap
   had given a new master (``u_chien_forney/locator[58]``); why that master
   has no access point among the old wires was not found.
-- The project checks of ``make signoff`` on full6 are listed in the runs
-  table as far as they had finished when this record was written.
+- The bank clocks spread more than aimed: on the routed block they arrive
+  from 264.0 to 314.1 ps at the slow corner against the free branch's mean
+  of 307.8 ps, so one bank is clocked after the registers instead of 35 ps
+  ahead. The placement estimate that chose the gate level and size differs
+  from the routed wires; this was not investigated.
 - The coefficient fanout buffering of the root counter was not changed.

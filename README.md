@@ -53,7 +53,9 @@ full6 (`make signoff SIGNOFF_FLAGS=--record`, flow inputs of commit
 - rebuilt: the views of full6 were not yet committed at that time. They are
   committed now, and `signoff run --only rebuilt` passes 7 of 7 on them.
 
-No release run of release 1.1 was made. runs/signoff.csv holds full6's
+The project checks of the same run pass: Vt mix, port registers, reserved
+M7 tracks, the clock tree record, scan shift 27 of 27, four-state, and the
+three view checks. No release run of release 1.1 was made. runs/signoff.csv holds full6's
 figures, written by that run.
 
 Closed by release 1.1 work:
