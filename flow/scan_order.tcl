@@ -465,17 +465,17 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     # units with the earliest late arrival, the one with the latest launch,
     # and pays for one late capture after it.
     set earliest [tcl::mathfunc::min {*}[lmap unit $core_units {dict get $::scan_flop_late [lindex $unit 0]}]]
-    set lead ""
+    set first_unit ""
     foreach unit $core_units {
         if {[dict get $::scan_flop_late [lindex $unit 0]] > $earliest + $leaf_window} {
             continue
         }
-        if {$lead eq "" || [dict get $::scan_flop_launch [lindex $unit end]] > [dict get $::scan_flop_launch [lindex $lead end]]} {
-            set lead $unit
+        if {$first_unit eq "" || [dict get $::scan_flop_launch [lindex $unit end]] > [dict get $::scan_flop_launch [lindex $first_unit end]]} {
+            set first_unit $unit
         }
     }
-    set core_units [lsearch -all -inline -exact -not $core_units $lead]
-    set order [list $lead {*}[scan_sequence $core_units [dict get $::scan_flop_place [lindex $lead end]] $arrival_bin $leaf_window]]
+    set core_units [lsearch -all -inline -exact -not $core_units $first_unit]
+    set order [list $first_unit {*}[scan_sequence $core_units [dict get $::scan_flop_place [lindex $first_unit end]] $arrival_bin $leaf_window]]
 
     # The run goes in at the leaf change where it adds the least wire.
     if {[llength $run_units]} {
