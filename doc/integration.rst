@@ -11,10 +11,9 @@ inside. It takes six equalized samples a cycle from the DSP on its west edge,
 sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
-figures below come from sign-off run full5 and the views built from its
-layout, which is the layout of release 1.0. The views committed in views/
-are those of run full6, the release 1.1 candidate, which is not signed off;
-its figures were not yet carried into these notes.
+figures below come from sign-off run full7 and the views built from its
+layout, which is the layout of release 1.1 and of the views committed in
+views/. The figures of release 1.0 (run full5) are in its run record.
 
 2 Views
 =======
@@ -49,7 +48,7 @@ File                            Content                                         
 ==============================  ===============================================  ==========
 
 Each timing model gives the die area, the clocks ``clk`` and ``ring_clk``,
-every port's arcs, and the leakage at its corner (0.962, 0.791 and 0.787 mW
+every port's arcs, and the leakage at its corner (0.967, 0.792 and 0.788 mW
 at the slow, typical and fast corners). The kit has one set of extraction
 rules, so the slow and fast parasitics are the same file under two names.
 Each view is written in a session of its own, except that the late and early
@@ -77,7 +76,7 @@ at the loads of the table that lie above the pin's capacitance.
 ======================  ===========  ===========  ===========
 Late minus early, ps    slow         typical      fast
 ======================  ===========  ===========  ===========
-Clock to output         48.2         31.9         22.5
+Clock to output         40.5         26.7         18.0
 ======================  ===========  ===========  ===========
 
 The project's constraints take their port budgets from a procedure of the
@@ -86,8 +85,8 @@ register nearest the mean clock arrival at every corner. The hand-off
 constraints name that register by ``-reference_pin`` and keep every other line.
 The register and its offsets from the mean are given in each file's header.
 The reference pin keeps the budgets right at every corner, which one plain
-number could not do (the mean arrival of ``clk`` is 285.7 ps at the
-slow corner and 163.7 ps at the fast one).
+number could not do (the mean arrival of ``clk`` is 306.7 ps at the
+slow corner and 175.8 ps at the fast one).
 
 Each view has a check of its own (``make views-check``): the abstract's pins
 against section 4 and the reserved tracks against section 5, the timing
@@ -96,18 +95,26 @@ models' port arcs against the routed block timed at the same corner (within
 which the late model leaves out), the early models' clock-to-output and
 transition against the block's earliest output paths at every load of the
 table (within 0.5 ps), and the stand-alone constraints against the slack of
-the sign-off run (within 1 ps).
+the sign-off run. The last check allows the difference between the early and
+late clock arrivals of the hand-off's reference register and of the register
+that sign-off's helper picks at that corner alone, plus 0.5 ps: two registers
+whose mean arrivals agree can differ in their early and late arrivals by the
+spread of their own clock paths under the derates. In run full7 that
+difference was 2.6 ps at the slow corner, 1.4 ps at the typical and 0.1 ps at
+the fast one, and the hand-off constraints gave 1.3 ps more setup slack than
+sign-off at the typical corner (on ``scan_out[1]``) and the same slack
+elsewhere.
 
 The timing models have the following limits, which the top must allow for:
 
 * The arcs are nominal. The top applies its own 5% OCV derate and clock
   uncertainty, including a derate on the setup and hold arcs.
 * The late clock-to-output leaves out the resistance of the output wire,
-  which matters only on the long ``scan_out`` wires at large loads. At the
-  table's largest load (92 fF) the late arc of ``scan_out[7]`` is up to
-  106 ps earlier than the block's earliest path (fast corner), so setup to
-  ``scan_out`` at such a load must keep that margin. The early models include
-  the wire.
+  which matters on the long ``scan_out`` wires at large loads. Over the
+  loads of the table, the late arc of an output is up to 69.7 ps earlier
+  than the block's earliest path at the fast corner (19.0 ps at the slow
+  one), so setup to ``scan_out`` at a large load must keep that margin. The
+  early models include the wire.
 * ``rst_n`` and ``ring_rst_n`` get setup arcs from their synchronizers' first
   stages. The top treats them as asynchronous, as the block's constraints do.
 * Leakage is almost all the banks', from their typical-only views.
@@ -169,14 +176,16 @@ at the fast one), and VSS. Its supply pins are the M7 straps: 43 pairs, each a
 VSS strap on track 3k+1 and a VDD strap on track 3k+2, 0.032 um wide, at a pair
 pitch of 5.376 um, the first VSS strap at x = 3.328 um, from y = 2.151 um to
 116.649 um. The top's M8 and M9 grid must reach every strap. The block's static
-drop of 1.66% (limit 2% for each rail) was analysed with each strap fed
+drop of 0.54% (limit 2% for each rail) was analysed with each strap fed
 over its whole length, which stands for an M8 grid that crosses every strap
 densely. The drop from the top's bumps to the M7 straps comes on top of it.
 
-On the sustained workload the block takes 47.9 mW at the typical corner,
-of which the six banks take 30.9 mW from their Liberty views and the
-configured figures. The cells leak 0.018 mW at the typical corner
-after Vt recovery, and the banks 0.773 mW.
+On the sustained workload the block takes 31.8 mW at the typical corner,
+of which the six banks take 15.9 mW from their Liberty views and the
+configured figures (14 mW of it a fixed allowance). Each bank's clock
+passes a clock gate that opens only in the cycles in which the bank is
+accessed. The cells leak 0.019 mW at the typical corner after Vt recovery,
+and the banks 0.773 mW.
 
 7 Clocks and resets
 ===================
@@ -192,10 +201,10 @@ against the range at the port registers.
 ==============================  ===============  ===============  ===============
 Insertion delay, ps             slow             typical          fast
 ==============================  ===============  ===============  ===============
-``clk``, all sinks              212.8 - 262.3    162.5 - 201.9    133.3 - 168.4
-``clk``, port registers         217.0 - 258.8    166.5 - 195.1    137.0 - 158.7
-``ring_clk``, all sinks         81.9 - 90.6      61.4 - 68.2      49.8 - 55.7
-``ring_clk``, port registers    81.9 - 90.4      61.4 - 68.0      49.8 - 55.5
+``clk``, all sinks              208.1 - 280.8    157.5 - 213.8    129.1 - 175.5
+``clk``, port registers         231.4 - 276.0    174.8 - 210.1    142.2 - 172.4
+``ring_clk``, all sinks         81.3 - 89.7      61.0 - 67.4      49.4 - 54.9
+``ring_clk``, port registers    81.6 - 89.7      61.1 - 67.4      49.5 - 54.9
 ==============================  ===============  ===============  ===============
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held
@@ -236,8 +245,11 @@ Ports                               func          capture       shift
 
 The block has eight scan chains between ``scan_in[7:0]`` and
 ``scan_out[7:0]``, of 673 or 674 flip-flops, with four DLLx1 lockup latches
-where a chain passes between ``clk`` and ``ring_clk``. The chains invert (the
-scan flip-flops have only QN), which the test program allows for. Shift runs
+where a chain passes between ``clk`` and ``ring_clk``. Each scan flip-flop
+inverts (it has only QN), so the even chains (673 flip-flops) invert and the
+odd ones (674) do not, which the test program allows for. Each ``scan_in``
+port drives one buffer of its own. The chains are ordered by clock arrival
+once the clock tree is built, so their order follows the layout. Shift runs
 at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks driven in
 phase. Capture runs at the functional clock periods with ``scan_en`` = 0 and
 ``scan_mode`` = 1, which holds the clock gates open. In functional operation
@@ -246,8 +258,8 @@ both must be held at 0 (fec_rx interface, section 2).
 11 Timing margins
 =================
 
-The block closes setup with 30.6 ps of slack at the slow corner and hold with
-13.0 ps at the fast corner, in every mode, with the clock uncertainty and 5%
+The block closes setup with 41.1 ps of slack at the slow corner and hold with
+14.0 ps at the fast corner, in every mode, with the clock uncertainty and 5%
 OCV of the specification.
 Hold paths inside a block timed flat with the top have read 4 to 6 ps worse
 than the block alone in this kit, so flat timing of the top should keep at

@@ -493,7 +493,9 @@ balanced chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, first by
 location after global placement. Once the clock tree is built the chains are
 stitched again: each takes the leaves of one eighth of the die by x, leaves in
 order of clock arrival, latest first, so that a shift path runs from a later
-to an earlier clock and needs no hold buffer. A chain that
+to an earlier clock and needs no hold buffer. Each ``scan_in`` port then
+drives a buffer of its own, and each ``scan_out`` port is driven by one, so
+that no port meets a flip-flop's pin. A chain that
 changes clock domain does so only through a DLLx1 lockup latch, and no chain
 ends on the first stage of a synchronizer. In shift mode the tester drives
 ``clk`` and ``ring_clk`` in phase at 10 ns, so the constraints of that mode time

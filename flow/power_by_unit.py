@@ -33,7 +33,7 @@ UNIT_NAMES = dict(UNITS)
 FLAT = [
     (r"^(clkbuf|clkload|eco_slew_clock|delaybuf)", "Clock tree buffers"),
     (r"^(hold|place|rebuffer|split|wire|eco_slew|input|output|max_cap|max_length|load_slew)", "Repair and port buffers"),
-    (r"^scan_", "Scan lockups and scan-out buffers"),
+    (r"^scan_", "Scan lockups and scan port buffers"),
     (r"^(TAP|PHY|FILLER|DECAP)", "Taps, end caps and fillers"),
     (r"^_[0-9]+_$", "Top-level glue logic"),
 ]

@@ -117,6 +117,35 @@ for {set c 0} {$c < $scan_chains} {incr c} {
         }
         set chain_net [[[lindex $loads 0] findITerm Y] getNet]
     }
+
+    # The placement's stitching leaves the port on the first flop's SI. Each
+    # scan_in port gets an input buffer of its own, as the other inputs have,
+    # placed at the port for the legalizer to move, so that no port meets a
+    # flop's pin whichever flop the chain opens with below.
+    if {[llength [$chain_net getBTerms]]} {
+        set buffer_name "scan_in_buffer_$c"
+        if {[$scan_block findInst $buffer_name] ne "NULL"} {
+            utl::error FLW 948 "scan_order: $buffer_name exists, but scan_in\[$c\] meets no buffer"
+        }
+        set port_loads {}
+        foreach load [$chain_net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend port_loads $load
+            }
+        }
+        set buffer     [odb::dbInst_create $scan_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
+        set buffer_net [odb::dbNet_create $scan_block "${buffer_name}_y"]
+        foreach load $port_loads {
+            $load disconnect
+            $load connect $buffer_net
+        }
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm Y] connect $buffer_net
+        lassign [scan_center_box [[$scan_block findBTerm "scan_in\[$c\]"] getBBox]] port_x port_y
+        $buffer setLocation $port_x $port_y
+        $buffer setPlacementStatus PLACED
+        set chain_net $buffer_net
+    }
     lappend chain_heads $chain_net
 
     for {set step 0} {$step < 100000} {incr step} {
