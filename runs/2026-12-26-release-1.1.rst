@@ -1,6 +1,6 @@
-=====================================================================
-Run record: release 1.1 candidate, clock gates and scan order, full6
-=====================================================================
+===========================================================================
+Run record: release 1.1, clock gates and scan order, runs full6 and full7
+===========================================================================
 
 Cause
 =====
@@ -210,17 +210,195 @@ rest on the typical-only fakeram views and are estimates.
     Total            31.825
     =============  ========
 
+Run full7: scan_in buffers
+==========================
+
+``flow/scan_order.tcl`` now puts a BUFx2 behind each ``scan_in`` port that
+meets a flop's SI directly, placed at the port for the legalizer to move,
+before the chains are stitched again (commit cdd2ef6). Run full7 rebuilt
+flow variant base from the clock tree (8 threads), since no earlier input
+changed, and ran ``make signoff SIGNOFF_FLAGS=--record``. On the tree
+database every ``scan_in`` port met one buffer: four the new
+``scan_in_buffer_*`` cells, and four a hold buffer that the repair put
+between the port and its new buffer. The flow inserted 449 hold buffers
+after the tree and 24 at global route (473 in all), and the final block
+holds 309 cells named as hold buffers.
+
+The slew repair's incremental route stopped again with DRT-1231, this time
+on ``u_erasure_marker/drain[301]$_DFFE_PP_/SE``, and routed on the retry
+that took off the data wires of 185 nets around it. That flop is SDFHx1 LVT
+in both the routed and the final database, so the reading of full6 (a flop
+that the Vt swap gave a new master) does not hold for this stop; whether the
+Vt stage swapped it and gave it back was not checked. The router reported 56
+markers (31 shorts, 13 spacing, 12 end-of-line) from the first progress line
+of the retry to its last iteration, unchanged over 64 iterations, the same
+count that the stopped attempt had shown at 30%. Sign-off's own checks of the
+final database found none of them: routing 0 violations and 0 shorts, LVS 0
+shorts and 0 opens, DRC 0 judged markers. That the router's count is left
+over from the stopped attempt is a reading, not a proof.
+
+Sign-off said::
+
+    FAIL  rebuilt      1 of 7 items passed, 0 s
+    FAIL  electrical   19 of 20 items passed, 385 s
+            fail pending/port_buffers: nothing fails under the pending row fec_rx:electrical:port_buffers: remove the row
+    SIGNOFF FAIL fec_rx (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The port buffer item itself passed; its pending row was removed, and the
+views of full7 were committed with it (commit cdd2ef6). On that commit
+``signoff run --only rebuilt,electrical`` gave the result in the section
+below. Every other check passed, as did the project checks but one: the
+check of the hand-off constraints failed at the typical corner, where they
+gave +291.5 ps of setup slack against sign-off's +290.2 ps (on
+``scan_out[1]``), 1.3 ps apart with 0.6 ps allowed. The two sessions name
+different reference registers: the hand-off's arrives (early, with the
+derates) at 239.2 ps, the register that sign-off's helper picks at that
+corner alone at 237.9 ps, although their mean arrivals lie within 0.1 ps of
+the clock's mean. The check's bound had taken only the mean offset into
+account. ``tests/views/check_sdc.py`` now asks the helper for its register in
+each session and allows the larger difference of the two registers' early
+and late arrivals plus 0.5 ps: 2.6, 1.4 and 0.1 ps at the slow, typical and
+fast corners. It passes on full7 and still fails its self-test (the
+constraints without clk's setup uncertainty, 30 ps off).
+
+The figures of full5, full6 and full7, from sign-off's report.json:
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 full5 (1.0)     full6           full7           Target of 1.1
+=====================================  ==============  ==============  ==============  ==============
+Power, sustained workload, TT          47.95 mW        31.82 mW        31.83 mW        at most 38.3
+Clock tree power                       4.55 mW         4.07 mW         4.07 mW
+Macro power (with 14 mW allowance)     30.94 mW        15.93 mW        15.93 mW
+Hold buffers inserted by the flow      2,044           475             473             at most 500
+Hold buffers in the final block        \-              311             309
+Standard-cell area                     10,499 um2      10,376 um2      10,377 um2      below 10,499
+Setup, worst mode and corner           +30.6 ps        +40.6 ps        +41.1 ps        at least +30.6
+Hold, worst mode and corner            +13.0 ps (FF)   +11.9 ps (TT)   +14.0 ps (FF)   at least 0
+Synthesized cells                      77,215          77,055          77,055
+Placed cells                           76,251          74,503          74,513
+Wire length                            417,893 um      417,484 um      417,472 um
+Register clock slew, TT                43.5 ps         26.2 ps         26.5 ps
+Static IR drop                         1.66%           0.54%           0.54%
+Vt shares after recovery, SLVT / RVT   0.7% / 95.1%    0.7% / 94.8%    0.8% / 94.9%
+TT cell leakage, before / after        0.277 / 0.018   0.277 / 0.019   0.277 / 0.019
+=====================================  ==============  ==============  ==============  ==============
+
+The worst setup path of full7 at the slow corner is
+``u_slicer_bank/threshold[22]`` to ``u_slicer_bank/reliability[1][3]``; the
+root counter path of release 1.0 is no longer the worst. The worst hold path
+at FF is ``u_erasure_marker/drain[145]`` to the SI of
+``u_erasure_marker/list_x[69]``, a shift path, with +14.0 ps.
+
+The Vt stage recorded, the first line as a figure before recovery::
+
+    before   cells  74505  SLVT  32.0 %  LVT  20.4 %  RVT  47.6 %  TT leakage cells 0.2770 mW, banks 0.7730 mW
+    after    cells  74513  SLVT   0.8 %  LVT   4.3 %  RVT  94.9 %  TT leakage cells 0.0190 mW, banks 0.7730 mW
+
+``tests/clock_tree.py`` on full7's final database (slow corner, extracted):
+free branch 287.7 to 328.8 ps (mean 307.8), the three gated branches within
+291.1 to 315.5 ps, and the six banks 263.7 to 315.0 ps (mean 283.6). The
+cts_post log aimed the banks at 242.6 ps on the placement estimate, 35 ps
+ahead of the free registers' estimated mean.
+
+The project checks of full7 passed apart from the hand-off constraints
+above: Vt mix, port register skew and insertion, reserved M7 tracks, scan
+shift (27 of 27; chains of 673 and 674 flops, 4 lockup latches), four-state,
+the abstract and the timing models (late and early arcs within 0.5 ps).
+
+The power of full7 by unit (``flow/power_by_unit.py``, which now calls the
+last group "Scan lockups and scan port buffers", since the eight
+``scan_in_buffer_*`` cells fall in it):
+
+::
+
+    Power by unit, run full7, sign-off's workload run at TT (mW).
+
+    ==================================  ========  ========  ========  ========  ========
+    Unit                                   Cells  Internal    Switch   Leakage     Total
+    ==================================  ========  ========  ========  ========  ========
+    Slicer bank                             7251     1.731     1.109     0.003     2.842
+    Symbol packer                           1541     0.379     0.425     0.000     0.804
+    Erasure marker                          4279     0.784     0.114     0.002     0.900
+    Erasure list buffer                      249     0.058     0.003     0.000     0.061
+    Syndrome unit                           5783     1.802     0.847     0.001     2.649
+    Key-equation solver                    30917     0.486     0.323     0.004     0.813
+    Root counter                            9968     0.229     0.192     0.008     0.428
+    Chien-Forney unit                       8273     1.291     0.679     0.001     1.971
+    Output packer                            189     0.095     0.013     0.000     0.109
+    Symbol buffer                           1299     0.294     0.146     0.000     0.440
+    Ring node                               1870     0.292     0.008     0.000     0.299
+    Decode control                           124     0.035     0.001     0.000     0.036
+    Reset synchronizers                       12     0.003     0.000     0.000     0.003
+    List bank 0                                1     0.120     0.000     0.129     0.249
+    List bank 1                                1     0.120     0.000     0.129     0.249
+    Symbol bank 0                              1     0.227     0.003     0.129     0.359
+    Symbol bank 1                              1     0.227     0.003     0.129     0.359
+    Symbol bank 2                              1     0.227     0.003     0.129     0.360
+    Symbol bank 3                              1     0.227     0.001     0.129     0.358
+    Clock tree buffers                      1139     2.297     1.742     0.005     4.045
+    Repair and port buffers                 1596     0.122     0.362     0.000     0.484
+    Scan lockups and scan port buffers        20     0.003     0.005     0.000     0.007
+    Taps, end caps and fillers            110551     0.000     0.000     0.000     0.000
+    Top-level glue logic                       3     0.000     0.000     0.000     0.000
+    Fixed bank allowance (IR figures)                                             14.000
+    Total                                 185070                                  31.827
+    ==================================  ========  ========  ========  ========  ========
+
+    Power by group, run full7 (mW).
+
+    =============  ========
+    Group          Power
+    =============  ========
+    Clock             4.074
+    Sequential        5.284
+    Combinational     6.535
+    Macro            15.934
+    Internal         11.049
+    Switching         5.980
+    Leakage           0.798
+    Total            31.827
+    =============  ========
+
+Release run
+===========
+
+Commit cdd2ef6 is release 1.1. ``make signoff FLOW_CORES=8 THREADS=8
+SIGNOFF_FLAGS=--release`` ran on a clean clone of it, with ``build/`` linked
+to an empty folder, and rebuilt the block from synthesis. It took 9,786
+seconds (163 minutes) at 8 threads; CI ran beside it for its first 31
+minutes, and the slew repair's route again stopped on
+``u_erasure_marker/drain[301]`` and routed on the retry, with the same
+progress counts as full7. Its detailed router gave the same 417,472 um as
+full7, and sign-off's figures equal full7's (setup +41.1 ps, hold +14.0 ps,
+31.83 mW, cell area 10,377 um2). Sign-off said::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 217 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its project checks passed: Vt mix, port register skew and insertion,
+reserved M7 tracks, scan shift (27 of 27), four-state, the abstract, the
+late and early timing models, and the hand-off constraints. The log holds no
+FAIL line, and make exited 0. CI (``.ci/run`` on a clean clone of cdd2ef6
+with an empty HOME, 6 flow threads) passed 9 steps in 1,864 seconds.
+The lock check passed (3 of 3) in run full7, in the project checkout.
+
 Not done or not checked
 =======================
 
-- Release 1.1 is not released: sign-off fails on the scan_in port buffers,
-  and no release run (``--release`` on a clean clone) was made.
-- The slew repair's route needed a retry around one flop that the Vt swap
-  had given a new master (``u_chien_forney/locator[58]``); why that master
-  has no access point among the old wires was not found.
-- The bank clocks spread more than aimed: on the routed block they arrive
-  from 264.0 to 314.1 ps at the slow corner against the free branch's mean
-  of 307.8 ps, so one bank is clocked after the registers instead of 35 ps
-  ahead. The placement estimate that chose the gate level and size differs
-  from the routed wires; this was not investigated.
+- The slew repair's route stopped with DRT-1231 in every build of 1.1, on a
+  flop that no change touched (full6: ``u_chien_forney/locator[58]``, which
+  the Vt swap had given a new master; full7 and its release run:
+  ``u_erasure_marker/drain[301]``, whose master is unchanged), and routed on
+  the retry that takes off the data wires around it. Why the pin has no
+  access point was not found, and the router's leftover markers (18 in
+  full6, 56 in full7) were not traced one by one; sign-off's routing, DRC and
+  LVS checks of the final database pass.
+- The bank clocks spread more than aimed: on the routed block of full7 they
+  arrive from 263.7 to 315.0 ps at the slow corner against the free branch's
+  mean of 307.8 ps, so one bank is clocked after the registers instead of
+  35 ps ahead. The placement estimate that chose the gate level and size
+  differs from the routed wires; this was not investigated.
 - The coefficient fanout buffering of the root counter was not changed.

@@ -25,6 +25,8 @@ Date        Run                    Stage             WNS (ps)  TNS  Hold   Overf
 2026-12-25  release run, e8def52   GDS, FAIL         +31       0    +13    0         0       10,499      2026-12-25-release
 2026-12-25  release run, 9ac6c9e   GDS, PASS         +31       0    +13    0         0       10,499      2026-12-25-release
 2026-12-26  gates, full6           slew ECO, FAIL    +41       0    +12    0         0       10,376      2026-12-26-release-1.1
+2026-12-26  scan_in buffers, full7  slew ECO, FAIL    +41       0    +14    0         0       10,377      2026-12-26-release-1.1
+2026-12-26  release run, cdd2ef6  GDS, PASS         +41       0    +14    0         0       10,377      2026-12-26-release-1.1
 ==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).

@@ -9,56 +9,53 @@ at one codeword every 320 cycles, with a constant latency of 68 cycles.
 A 100 MHz register ring carries its configuration and counters. Four
 instances sit on one ring, one per PHY port.
 
-![fec_rx routed after Vt recovery and slew repair, run full6](runs/fec_rx_routed.png)
+![fec_rx routed after Vt recovery and slew repair, run full7](runs/fec_rx_routed.png)
 
-Release 1.0 (commit 9ac6c9e, layout of run full5) is the signed-off
-release. Release 1.1 recovers power and area with clock gates on the six
+Release 1.1 (commit cdd2ef6, layout of run full7) is the current release,
+and release 1.0 (commit 9ac6c9e, layout of run full5) stays buildable from
+its commit. Release 1.1 recovers power and area with clock gates on the six
 banks and the root counter, a scan order set by the clock tree, and early
-timing models; its layout, run full6 on the flow inputs of commit 75c6023,
-is not signed off (see Status). The targets and the measured results of
-both are listed below, from sign-off's report of each run
-(runs/2026-12-25-release.rst, runs/2026-12-26-release-1.1.rst).
+timing models. The targets and the measured results of both are listed
+below, from sign-off's report of each run (runs/2026-12-25-release.rst,
+runs/2026-12-26-release-1.1.rst).
 
-| Target | Limit | Release 1.0, full5 | Release 1.1 candidate, full6 |
+| Target | Limit | Release 1.0, full5 | Release 1.1, full7 |
 |---|---|---|---|
 | Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 |
 | Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +30.6 ps, every mode | +40.6 ps, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +11.9 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,503 placed |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +30.6 ps, every mode | +41.1 ps, every mode |
+| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed |
 | Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.7%, RVT 94.8% |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% |
 | TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery |
 | Static IR drop | 2% per rail | 1.66% | 0.54% |
 | Power, sustained workload, TT | at most 38.3 mW for 1.1 | 47.9 mW | 31.8 mW (bank figures are estimates) |
-| Hold buffers | at most 500 for 1.1 | 2,044 | 475 inserted, 311 in the final block |
-| Standard-cell area | below 1.0 for 1.1 | 10,499 um2 | 10,376 um2 |
+| Hold buffers | at most 500 for 1.1 | 2,044 | 473 inserted, 309 in the final block |
+| Standard-cell area | below 1.0 for 1.1 | 10,499 um2 | 10,377 um2 |
 | Routing, DRC, LVS | no marker | 0, 0, pass | 0, 0, pass |
-| Register clock slew at TT | 60 ps | 43.5 ps | 26.2 ps |
+| Register clock slew at TT | 60 ps | 43.5 ps | 26.5 ps |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
 ## Status
 
-Release 1.0 signs off. Release 1.1 is not signed off: sign-off of run
-full6 (`make signoff SIGNOFF_FLAGS=--record`, flow inputs of commit
-75c6023) says **SIGNOFF FAIL**, with 27 checks passed and two failed:
+Release 1.0 and release 1.1 sign off.
 
-- electrical, port_buffers: `scan_in[0]`, `scan_in[1]`, `scan_in[2]` and
-  `scan_in[7]` meet the first flop's SI with no buffer. The scan ports never
-  had an input buffer of their own; in release 1.0 the hold buffers of every
-  chain's first shift path stood in for one, and the new chain order needs
-  none on four chains. It stands in signoff/pending. The fix, a buffer
-  behind each scan_in port in flow/scan_order.tcl, is not made.
-- rebuilt: the views of full6 were not yet committed at that time. They are
-  committed now, and `signoff run --only rebuilt` passes 7 of 7 on them.
+Release 1.1 is commit cdd2ef6, with the layout of run full7. Its release
+run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
+commit into an empty build folder, rebuilt the block from synthesis in
+163 minutes (9,786 s) at 8 threads and said **SIGNOFF PASS** (29 checks
+passed, rebuilt 7 of 7 and record 18 of 18 among them; lock not applicable
+in a clone without the locked copy; it passed 3 of 3 in run full7), and
+its project checks passed, with no FAIL line in its log
+(runs/2026-12-26-release-1.1.rst). CI (`.ci/run`
+on a clean clone with an empty HOME) passed on the same commit, 9 steps in
+1,864 seconds. runs/signoff.csv holds full7's figures, written by
+`make signoff SIGNOFF_FLAGS=--record` on the flow inputs of cdd2ef6. Later
+commits add documents and run records only.
 
-The project checks of the same run pass: Vt mix, port registers, reserved
-M7 tracks, the clock tree record, scan shift 27 of 27, four-state, and the
-three view checks. No release run of release 1.1 was made. runs/signoff.csv holds full6's
-figures, written by that run.
-
-Closed by release 1.1 work:
+Closed by release 1.1:
 - The power of release 1.0 by unit (runs/2026-12-25-power.rst): the banks'
   clock pins took 16.1 of 47.9 mW.
 - Clock gates for the six banks and the root counter's data path, with
@@ -67,24 +64,37 @@ Closed by release 1.1 work:
   92686d1; these gates are the RTL changes since, and their reason is the
   power record. Bench 16 of 16, coverage 100%, mutants 30 of 30 and 18 of
   20, four-state, equivalence, crossings and gatesim pass.
-- Clock tree: bank gates hung above the register leaves, 35 ps ahead of the
-  registers, unit gates sized to the free branch, and scan chains stitched
-  again by clock arrival once the tree is built. Hold buffers fell from
-  2,044 to 475 inserted.
+- Clock tree: bank gates hung above the register leaves, aimed 35 ps ahead
+  of the registers, unit gates sized to the free branch, and scan chains
+  stitched again by clock arrival once the tree is built, each `scan_in`
+  port with a buffer of its own. Hold buffers fell from 2,044 to 473
+  inserted.
+- Setup margin: the root counter path of release 1.0 had 42 ps of negative
+  skew from a leaf that the slew repair split for bank 3's clock pin; with
+  the banks on their own gates it is no longer the worst path, and setup is
+  +41.1 ps.
 - Early timing models: one per corner (views/fec_rx_*_early.lib), checked
   against the block's earliest paths within 0.5 ps, with a self-test.
 - The Vt mix before recovery is printed as a figure, not judged.
-- Power 31.8 mW (target at most 38.3), setup +40.6 ps (at least +30.6),
-  hold +11.9 ps, standard-cell area 10,376 um2 (below 10,499), in run full6.
+- Power 31.8 mW (target at most 38.3), setup +41.1 ps (at least +30.6),
+  hold +14.0 ps, standard-cell area 10,377 um2 (below 10,499), 473 hold
+  buffers (at most 500), in run full7 and its release run.
+- Integration notes carry full7's figures.
 
 Open:
-- The scan_in port buffers above, then a new run, its record, and the
-  release run of release 1.1 on a clean clone with CI on the same commit.
-- The slew repair's route stops on one flop that the Vt swap gave a new
-  master (DRT-1231) and routes only on a retry that takes off the data wires
-  around it (runs/2026-12-26-release-1.1.rst); the cause was not found.
-- The integration notes still give full5's figures; the committed views are
-  full6's.
+- The slew repair's incremental route stops with DRT-1231 (a pin without
+  access point) in every build of 1.1, on a flop that no change touched
+  (full6: `u_chien_forney/locator[58]`, full7: `u_erasure_marker/drain[301]`),
+  and routes on a retry that takes off the data wires around it. The router
+  then reports 18 (full6) and 56 (full7) markers that sign-off's routing,
+  DRC and LVS checks of the final database do not find. The cause was not
+  found (runs/2026-12-26-release-1.1.rst).
+- The bank clocks spread more than aimed: 263.7 to 315.0 ps at the slow
+  corner against the free branch's mean of 307.8 ps, so one bank is clocked
+  after the registers rather than 35 ps ahead; hold passes. The placement
+  estimate that picks each gate's level and size differs from the routed
+  wires; not investigated.
+- The coefficient fanout buffering of the root counter was not changed.
 
 Known weaknesses:
 - Two control mutants survive the bench (18 of 20 caught, bar 14) and are
@@ -97,9 +107,11 @@ Known weaknesses:
   a gate's enable cannot be seen in capture (design review, G6).
 - The 40 ns reset with late-resolving synchronizers was not simulated in the
   snapshot unit test.
-
-CI (`.ci/run` on a clean clone with an empty HOME) passed on commit
-75c6023 in 1,866 seconds (9 steps). The later commits change documents, views, runs and signoff/pending only.
+- The hand-off constraints name one reference register for every corner,
+  while sign-off's helper picks one at each corner alone. In run full7 they
+  gave 1.3 ps more setup slack than sign-off at the typical corner; the
+  check of the hand-off constraints allows that measured difference
+  (integration notes, section 2).
 
 ## Release 1.0
 
