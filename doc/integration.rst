@@ -97,7 +97,7 @@ transition against the block's earliest output paths at every load of the
 table (within 0.5 ps), and the stand-alone constraints against the slack of
 the sign-off run. The last check allows the difference between the early and
 late clock arrivals of the hand-off's reference register and of the register
-that sign-off's helper picks at that corner alone, plus 0.5 ps: two registers
+that sign-off's port budget procedure picks at that corner alone, plus 0.5 ps: two registers
 whose mean arrivals agree can differ in their early and late arrivals by the
 spread of their own clock paths under the derates. In run full7 that
 difference was 2.6 ps at the slow corner, 1.4 ps at the typical and 0.1 ps at

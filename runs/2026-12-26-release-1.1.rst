@@ -124,10 +124,10 @@ every chain's first shift path needed hold buffers, and the first of them
 stood in for an input buffer. The new order starts each chain on an early
 flop, four chains need no hold buffer there, and the port meets the flop's
 SI directly. The fix, a buffer behind each scan_in port in
-``flow/scan_order.tcl``, was not made in this session, and the item is in
+``flow/scan_order.tcl``, was not in full6's build (see Run full7), and the item was in
 signoff/pending.
 
-The figures of both runs are listed below, from sign-off's report.json.
+The figures of full5 and full6 are listed below, from sign-off's report.json.
 
 =====================================  ==============  ==============  ==============
 Figure                                 full5 (1.0)     full6           Target of 1.1
@@ -252,10 +252,10 @@ check of the hand-off constraints failed at the typical corner, where they
 gave +291.5 ps of setup slack against sign-off's +290.2 ps (on
 ``scan_out[1]``), 1.3 ps apart with 0.6 ps allowed. The two sessions name
 different reference registers: the hand-off's arrives (early, with the
-derates) at 239.2 ps, the register that sign-off's helper picks at that
+derates) at 239.2 ps, the register that sign-off's port budget procedure picks at that
 corner alone at 237.9 ps, although their mean arrivals lie within 0.1 ps of
 the clock's mean. The check's bound had taken only the mean offset into
-account. ``tests/views/check_sdc.py`` now asks the helper for its register in
+account. ``tests/views/check_sdc.py`` now asks that procedure for its register in
 each session and allows the larger difference of the two registers' early
 and late arrivals plus 0.5 ps: 2.6, 1.4 and 0.1 ps at the slow, typical and
 fast corners. It passes on full7 and still fails its self-test (the

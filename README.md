@@ -108,7 +108,7 @@ Known weaknesses:
 - The 40 ns reset with late-resolving synchronizers was not simulated in the
   snapshot unit test.
 - The hand-off constraints name one reference register for every corner,
-  while sign-off's helper picks one at each corner alone. In run full7 they
+  while sign-off's port budget procedure picks one at each corner alone. In run full7 they
   gave 1.3 ps more setup slack than sign-off at the typical corner; the
   check of the hand-off constraints allows that measured difference
   (integration notes, section 2).
