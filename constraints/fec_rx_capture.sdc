@@ -23,7 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Flops load D in the capture cycle.
 set_case_analysis 0 [get_ports scan_en]
-# scan_mode holds every clock gate open during test.
+# The clock gates' test enable is scan_en AND scan_mode, so in capture every
+# gate follows its functional enable. The clock gating checks at the ICG ENA
+# pins are timed in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------

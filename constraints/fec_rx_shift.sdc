@@ -23,7 +23,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Flops load SI, so the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode holds every clock gate open during test.
+# scan_en and scan_mode together hold every clock gate open.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------

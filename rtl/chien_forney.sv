@@ -9,7 +9,7 @@ module chien_forney
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_mode,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [259:0] lambda,
   input  logic [249:0] omega,
@@ -105,7 +105,7 @@ module chien_forney
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | window | rst),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
 

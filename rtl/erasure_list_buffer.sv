@@ -5,7 +5,7 @@
 module erasure_list_buffer (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_mode,
+  input  logic        test_enable,
 
   input  logic [20:0] drain_entry,
   input  logic        drain_valid,
@@ -84,14 +84,14 @@ module erasure_list_buffer (
   clock_gate u_clock_gate0 (
     .clk         (clk),
     .enable      (bank_ce[0]),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .gated_clk   (bank_clk[0])
   );
 
   clock_gate u_clock_gate1 (
     .clk         (clk),
     .enable      (bank_ce[1]),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .gated_clk   (bank_clk[1])
   );
 

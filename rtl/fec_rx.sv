@@ -65,10 +65,15 @@ module fec_rx #(
   // ==========================================================================
   // Scan, until insertion
   // ==========================================================================
-  logic [8:0] unused_scan;
+  logic [7:0] unused_scan;
 
-  assign unused_scan = {scan_en, scan_in};
+  assign unused_scan = scan_in;
   assign scan_out    = 8'd0;
+
+  // The clock gates open in shift only, so that capture sees their enables
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en & scan_mode;
 
   // ==========================================================================
   // Slicers and packer
@@ -158,7 +163,7 @@ module fec_rx #(
   erasure_list_buffer u_erasure_list_buffer (
     .clk         (clk),
     .rst         (rst),
-    .scan_mode   (scan_mode),
+    .test_enable (gate_test_enable),
     .drain_entry (drain_entry),
     .drain_valid (drain_valid),
     .drain_index (drain_index),
@@ -174,16 +179,16 @@ module fec_rx #(
   logic [59:0] rd_data;
 
   symbol_buffer u_symbol_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_mode  (scan_mode),
-    .word       (word),
-    .word_valid (word_valid),
-    .word_addr  (word_addr),
-    .sym_last   (sym_last),
-    .rd_en      (rd_en),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (gate_test_enable),
+    .word        (word),
+    .word_valid  (word_valid),
+    .word_addr   (word_addr),
+    .sym_last    (sym_last),
+    .rd_en       (rd_en),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data)
   );
 
   // ==========================================================================
@@ -225,7 +230,7 @@ module fec_rx #(
   key_equation_solver u_key_equation_solver (
     .clk           (clk),
     .rst           (rst),
-    .scan_mode     (scan_mode),
+    .test_enable   (gate_test_enable),
     .load          (solver_load),
     .syndromes     (syndromes),
     .era_valid     (era_valid),
@@ -239,12 +244,12 @@ module fec_rx #(
   );
 
   root_counter u_root_counter (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_mode  (scan_mode),
-    .start      (decode_start),
-    .lambda     (lambda),
-    .root_count (root_count)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (gate_test_enable),
+    .start       (decode_start),
+    .lambda      (lambda),
+    .root_count  (root_count)
   );
 
   chien_forney #(
@@ -252,7 +257,7 @@ module fec_rx #(
   ) u_chien_forney (
     .clk                (clk),
     .rst                (rst),
-    .scan_mode          (scan_mode),
+    .test_enable        (gate_test_enable),
     .start              (decode_start),
     .lambda             (lambda),
     .omega              (omega),

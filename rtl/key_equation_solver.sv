@@ -7,7 +7,7 @@ module key_equation_solver
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_mode,
+  input  logic         test_enable,
   input  logic         load,
   input  logic [339:0] syndromes,
   input  logic         era_valid,
@@ -55,7 +55,7 @@ module key_equation_solver
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (load | busy | rst),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
 

@@ -9,7 +9,7 @@ module root_counter
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_mode,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [259:0] lambda,
   output logic [8:0]   root_count
@@ -62,7 +62,7 @@ module root_counter
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (rst | start | running | sums_valid | counts_valid),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
 

@@ -5,7 +5,7 @@
 module symbol_buffer (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_mode,
+  input  logic        test_enable,
 
   input  logic [59:0] word,
   input  logic        word_valid,
@@ -96,7 +96,7 @@ module symbol_buffer (
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (bank_ce[bank]),
-      .test_enable (scan_mode),
+      .test_enable (test_enable),
       .gated_clk   (bank_clk)
     );
 

@@ -3,8 +3,8 @@
 # open_clock_gates.py  Kit sequential Liberty with unconditional ICG arcs
 # ============================================================================
 # OpenSTA drops an ICG cell's clock-to-output arc when case analysis settles
-# its when condition, so with scan_mode held at 1 the gated registers go
-# untimed. Sign-off times them from copies of the kit's sequential Liberty in
+# its when condition, so in shift, with the gates' test enable held at 1,
+# the gated registers go untimed. Sign-off times them from copies of the kit's sequential Liberty in
 # which those arcs have no condition, and every view session here reads the
 # same copies, so that their figures equal sign-off's.
 

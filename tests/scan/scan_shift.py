@@ -197,24 +197,37 @@ def trace_chains(instances, assigns, drivers):
     return chains
 
 
-# The port behind a net, through buffers only
-def source_port(net, instances, assigns, drivers):
+# The port or the first other driver behind a net, through buffers only
+def source(net, instances, assigns, drivers):
     for _ in range(64):
         if net in assigns:
             net = assigns[net]
         elif net in drivers and re.match(r"(BUF|HB)", drivers[net][1]):
             net = instances[drivers[net][0]]["pins"].get("A", "")
+        elif net in drivers:
+            return drivers[net][0]
         else:
-            return None if net in drivers else net
+            return net
     return None
 
 
+# Every gate's test enable must be scan_en AND scan_mode, so that the gates are
+# open in shift and follow their enables in capture.
 def check_clock_gates(instances, assigns, drivers):
     gates = [name for name, instance in instances.items() if instance["master"].startswith("ICG")]
-    wrong = [name for name in gates
-             if source_port(instances[name]["pins"].get("SE", ""), instances, assigns, drivers) != "scan_mode"]
-    check("clock gates open in scan mode", not wrong,
-          f"SE of {', '.join(wrong)} not from scan_mode" if wrong else f"{len(gates)} gates, SE from scan_mode")
+    wrong = []
+    for name in gates:
+        driver = source(instances[name]["pins"].get("SE", ""), instances, assigns, drivers)
+        if driver not in instances or not instances[driver]["master"].startswith("AND2"):
+            wrong.append(f"{name} (SE from {driver})")
+            continue
+        pins = instances[driver]["pins"]
+        ports = {source(pins.get(pin, ""), instances, assigns, drivers) for pin in ("A", "B")}
+        if ports != {"scan_en", "scan_mode"}:
+            wrong.append(f"{name} (SE from {driver} of {sorted(map(str, ports))})")
+    check("clock gates open in shift only", bool(gates) and not wrong,
+          f"SE of {', '.join(wrong)} is not scan_en AND scan_mode" if wrong
+          else f"{len(gates)} gates, SE from scan_en AND scan_mode")
 
 
 def read_report(path):
@@ -248,11 +261,15 @@ def check_structure(instances, chains, report, lockups):
               "; ".join(problems) or f"{len(trace['flops'])} flops, {len(trace['latches'])} lockup latches, "
               f"{trace['inverters'] - len(trace['flops'])} inverters")
 
-    scan_flops = {name for name, instance in instances.items() if instance["master"].startswith("SDFH")}
+    # Spare flops are tied off for a later metal fix and join no chain.
+    flops = {name for name, instance in instances.items() if instance["master"].startswith("SDFH")}
+    spares = {name for name in flops if name.startswith("spare_")}
+    scan_flops = flops - spares
     chained = [flop for trace in chains for flop in trace["flops"]]
     latches = sum(len(trace["latches"]) for trace in chains)
     check("every scan flop on one chain", set(chained) == scan_flops and len(chained) == len(scan_flops),
-          f"{len(scan_flops)} scan flops, {len(chained)} on chains, {len(set(chained))} distinct")
+          f"{len(scan_flops)} scan flops, {len(chained)} on chains, {len(set(chained))} distinct, "
+          f"{len(spares)} spare flops left out")
     check("lockup latches", latches == lockups, f"{latches} on chains, report {lockups}")
 
 
@@ -373,6 +390,9 @@ def scan_check(args, work):
         netlist = write_broken_netlist(netlist, instances, chains, work)
         instances, assigns = read_netlist(netlist)
         chains = trace_chains(instances, assigns, find_drivers(instances, outputs))
+        # One gate's test enable goes back to scan_mode alone, as up to release 1.1
+        gate = min(name for name, instance in instances.items() if instance["master"].startswith("ICG"))
+        instances[gate]["pins"]["SE"] = "scan_mode"
 
     check_structure(instances, chains, report, lockups)
     check_clock_gates(instances, assigns, find_drivers(instances, outputs))
@@ -392,7 +412,7 @@ def main():
     parser.add_argument("--report", help="chain report of the flow, by default beside the database's results")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--self-test", action="store_true", help="break three chains in a copy of the netlist, which must fail")
+    parser.add_argument("--self-test", action="store_true", help="break three chains and one gate's test enable in a copy of the netlist, which must fail")
     args = parser.parse_args()
     args.report = args.report or default_report(args.odb)
     work = os.path.join(args.work, "self_test" if args.self_test else "check")
@@ -412,8 +432,9 @@ def main():
         expected = {f"chain {chain} {name}": chain not in broken
                     for chain in range(CHAIN_COUNT) for name in ("structure", "random word")}
         expected[f"chain {CUT_CHAIN} walking one"] = False
+        expected["clock gates open in shift only"] = False
         caught = all(results.get(name) == value for name, value in expected.items())
-        print("self-test: the broken chains failed and the others passed, as they must" if caught else
+        print("self-test: the broken chains and the rewired gate failed and the others passed, as they must" if caught else
               "self-test: the broken netlist was not caught as expected")
         print(f"{int(caught)} passed, {int(not caught)} failed")
         sys.exit(0 if caught else 1)

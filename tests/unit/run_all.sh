@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 status=0
-for group in periphery frontend decoder; do
+for group in periphery frontend decoder scan; do
     echo "--- unit tests: $group"
     bash tests/unit/$group/run.sh || status=1
 done

@@ -362,7 +362,7 @@ module decoder_chain_tb;
   key_equation_solver u_solver (
     .clk           (clk),
     .rst           (rst),
-    .scan_mode     (1'b0),
+    .test_enable   (1'b0),
     .load          (solver_load),
     .syndromes     (syndromes),
     .era_valid     (era_valid),
@@ -378,11 +378,12 @@ module decoder_chain_tb;
   root_counter #(
     .ROOT_PAR (ROOT_PAR)
   ) u_root (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (decode_start),
-    .lambda     (lambda),
-    .root_count (root_count)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .start       (decode_start),
+    .lambda      (lambda),
+    .root_count  (root_count)
   );
 
   chien_forney #(
@@ -390,7 +391,7 @@ module decoder_chain_tb;
   ) u_chien (
     .clk                (clk),
     .rst                (rst),
-    .scan_mode          (1'b0),
+    .test_enable        (1'b0),
     .start              (decode_start),
     .lambda             (lambda),
     .omega              (omega),

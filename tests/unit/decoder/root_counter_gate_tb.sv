@@ -19,7 +19,7 @@ module root_counter_gate_tb;
   // --------------------------------------------------------------------------
   logic         clk = 1'b0;
   logic         rst = 1'b1;
-  logic         scan_mode = 1'b0;
+  logic         test_enable = 1'b0;
   logic         start = 1'b0;
   logic [259:0] lambda = '0;
   logic [8:0]   root_count;
@@ -164,7 +164,7 @@ module root_counter_gate_tb;
       @(negedge clk);
       #0.45;
       cycle_rst    = rst;
-      cycle_scan   = scan_mode;
+      cycle_scan   = test_enable;
       cycle_start  = start;
       cycle_lambda = lambda;
 
@@ -203,7 +203,7 @@ module root_counter_gate_tb;
       if (edges != ((open || cycle_scan) ? 1 : 0)) begin
         if (open || cycle_scan) missed_edges++;
         else idle_edges++;
-        fail($sformatf("%0d data path clock edges, expected %0d (rst %b, start %b, window %b, scan_mode %b)",
+        fail($sformatf("%0d data path clock edges, expected %0d (rst %b, start %b, window %b, test_enable %b)",
                        edges, (open || cycle_scan) ? 1 : 0, cycle_rst, cycle_start, now <= window_end, cycle_scan));
       end
 
@@ -292,11 +292,11 @@ module root_counter_gate_tb;
     reset(RESET);
     repeat (100) step();
 
-    // scan_mode holds the gate open
-    scan_mode = 1'b1;
+    // test_enable holds the gate open
+    test_enable = 1'b1;
     count(random_locator(9));
     count('0);
-    scan_mode = 1'b0;
+    test_enable = 1'b0;
     count(random_locator(25));
 
     // summary

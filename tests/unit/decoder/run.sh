@@ -43,7 +43,7 @@ passed=$((passed + 1))
 
 "$GATE_BUILD/root_counter_gate_tb" +open_gate > "$BUILD/run_root_counter_gate_open.log"
 if grep -q "^TEST FAIL" "$BUILD/run_root_counter_gate_open.log" \
-   && grep -q "^ERROR in cycle [0-9]*: 1 data path clock edges, expected 0 (rst 0, start 0, window 0, scan_mode 0)$" \
+   && grep -q "^ERROR in cycle [0-9]*: 1 data path clock edges, expected 0 (rst 0, start 0, window 0, test_enable 0)$" \
         "$BUILD/run_root_counter_gate_open.log"; then
   echo "root_counter_gate_open fails as required"
 else

@@ -16,7 +16,7 @@ module erasure_list_gate_tb;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic        scan_mode = 1'b0;
+  logic        test_enable = 1'b0;
   logic [20:0] drain_entry = '0;
   logic        drain_valid = 1'b0;
   logic [3:0]  drain_index = '0;
@@ -129,7 +129,7 @@ module erasure_list_gate_tb;
       @(negedge clk);
       #0.45;
       cycle_rst   = rst;
-      cycle_scan  = scan_mode;
+      cycle_scan  = test_enable;
       cycle_drain = drain_valid;
       cycle_index = drain_index;
       cycle_entry = drain_entry;
@@ -188,7 +188,7 @@ module erasure_list_gate_tb;
         if (edges != expected) begin
           if (expected == 0) idle_edges[b]++;
           else missed_edges[b]++;
-          fail($sformatf("list bank %0d: %0d clock edges, expected %0d (ce %b, scan_mode %b)", b, edges, expected, access[b], cycle_scan));
+          fail($sformatf("list bank %0d: %0d clock edges, expected %0d (ce %b, test_enable %b)", b, edges, expected, access[b], cycle_scan));
         end
       end
 
@@ -279,11 +279,11 @@ module erasure_list_gate_tb;
     drain(16, PERIOD - 1, 1);
     drain(9);
 
-    // scan_mode holds both gates open
-    scan_mode = 1'b1;
+    // test_enable holds both gates open
+    test_enable = 1'b1;
     drain(16);
     drain(4);
-    scan_mode = 1'b0;
+    test_enable = 1'b0;
     repeat (20) step();
 
     // summary

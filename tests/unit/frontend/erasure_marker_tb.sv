@@ -34,6 +34,7 @@ module erasure_marker_tb;
   erasure_list_buffer u_list (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .drain_entry (drain_entry),
     .drain_valid (drain_valid),
     .drain_index (drain_index),

@@ -48,7 +48,7 @@ setup() {
             if [[ $1 == *_open ]]; then
                 bank=${1:11:1}
                 plusargs="+open_gate=$bank"
-                expect_fail="^ERROR in cycle [0-9]*: bank $bank: 1 clock edges, expected 0 (ce 0, scan_mode 0)$"
+                expect_fail="^ERROR in cycle [0-9]*: bank $bank: 1 clock edges, expected 0 (ce 0, test_enable 0)$"
             fi ;;
         erasure_list_gates|list_bank[01]_gate_open)
             top=erasure_list_gate_tb
@@ -57,7 +57,7 @@ setup() {
             if [[ $1 == *_open ]]; then
                 bank=${1:9:1}
                 plusargs="+open_gate=$bank"
-                expect_fail="^ERROR in cycle [0-9]*: list bank $bank: 1 clock edges, expected 0 (ce 0, scan_mode 0)$"
+                expect_fail="^ERROR in cycle [0-9]*: list bank $bank: 1 clock edges, expected 0 (ce 0, test_enable 0)$"
             fi ;;
         *) return 1 ;;
     esac

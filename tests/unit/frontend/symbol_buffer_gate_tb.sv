@@ -17,7 +17,7 @@ module symbol_buffer_gate_tb;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic        scan_mode = 1'b0;
+  logic        test_enable = 1'b0;
   logic [59:0] word = '0;
   logic        word_valid = 1'b0;
   logic [5:0]  word_addr = '0;
@@ -113,7 +113,7 @@ module symbol_buffer_gate_tb;
       @(negedge clk);
       #0.45;
       cycle_rst   = rst;
-      cycle_scan  = scan_mode;
+      cycle_scan  = test_enable;
       cycle_valid = word_valid;
       cycle_last  = sym_last;
       cycle_addr  = word_addr;
@@ -170,7 +170,7 @@ module symbol_buffer_gate_tb;
         if (edges != expected) begin
           if (expected == 0) idle_edges[b]++;
           else missed_edges[b]++;
-          fail($sformatf("bank %0d: %0d clock edges, expected %0d (ce %b, scan_mode %b)", b, edges, expected, access[b], cycle_scan));
+          fail($sformatf("bank %0d: %0d clock edges, expected %0d (ce %b, test_enable %b)", b, edges, expected, access[b], cycle_scan));
         end
       end
 
@@ -286,10 +286,10 @@ module symbol_buffer_gate_tb;
     codeword(5, 299);
     codeword(0, 299);
 
-    // scan_mode holds every gate open
-    scan_mode = 1'b1;
+    // test_enable holds every gate open
+    test_enable = 1'b1;
     repeat (3) codeword(0, 299);
-    scan_mode = 1'b0;
+    test_enable = 1'b0;
     repeat (READ_START + WORDS * READ_GAP + 10) step();
 
     // summary

@@ -11,7 +11,7 @@ module symbol_buffer_tb;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst;
-  logic        scan_mode = 1'b0;
+  logic        test_enable = 1'b0;
   logic [59:0] word;
   logic        word_valid;
   logic [5:0]  word_addr;
