@@ -20,6 +20,7 @@ all: place
 # ------------------------------------------------------------------------------
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -86,6 +87,7 @@ signoff: vt views
 	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) || status=1; \
 	$(PYTHON) tests/clock_report.py --dir $(VT_RESULTS) || status=1; \
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(VT_ODB) || status=1; \
+	$(PYTHON) tests/check_spares.py --odb $(VT_ODB) || status=1; \
 	$(PYTHON) tests/clock_tree.py --dir $(VT_RESULTS) > $(VT_RESULTS)/clock_tree.txt || status=1; \
 	$(PYTHON) tests/scan/scan_shift.py --odb $(VT_ODB) --report $(FLOW_REPORTS)/scan_chains_tree.txt || status=1; \
 	bash tests/fourstate/run.sh || status=1; \

@@ -22,6 +22,14 @@ the tree) was reviewed in the same way, with the requirements and the plan only,
 was written. The review found no fault in the gating logic or its sequencing. Its findings,
 G1 to G7, concern the tree, the scan order, the checks and the power accounting.
 
+The spare cells of release 1.2 and the metal-only change of release 1.3 were planned in the
+specification (section 12) before any run, and the plan was reviewed in the same way, with the
+requirements and the plan only. The review worked through the patch's timing reach from the
+nearest spares, the spare flip-flop's clock and reset, the Vt mix with spares counted and the
+change's route beside the reserved M7 tracks. Its figures come from the kit's slow-corner
+Liberty tables and wire parasitics. Its findings are P1 to P11, and the plan was corrected
+before the first run.
+
 Severity is high where a wrong codeword, flag or register value reaches the ports unnoticed,
 medium where traffic is lost or a path cannot close, and low where only a statement is needed.
 
@@ -212,12 +220,82 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
    * - G6. The test enable is ``scan_mode``, so in capture every gate is held open and a
        stuck-at fault on an enable cannot be seen.
      - low
-     - None. The solver and Chien-Forney gates of release 1.0 have the same loss, and each
-       enable is a short OR of register outputs.
-     - stated here
+     - From release 1.2 the test enable is ``scan_en`` AND ``scan_mode``, so the gates are open
+       in shift and follow their enables in capture, where the capture constraints time them.
+       Up to release 1.1 there was no fix.
+     - unit test scan/gate_test_enable (fails with the test enable on ``scan_mode``); scan
+       shift check of the layout (the gates' SE pins)
    * - G7. A start within 22 cycles of the previous one adds a count of the old codeword after
        ``root_count`` has cleared, with or without the gate.
      - low
      - None needed. The decode schedule gives one start per decoded codeword, at least 320
        cycles apart, and an abandoned codeword gives none.
      - root counter unit test; bench run early_start
+   * - P1. A patch wire could land on a reserved M7 track or on M8 and M9, which the block's
+       DRC and LVS cannot see, and the layer check ran on the placed base only.
+     - high
+     - The change routes its nets on M2 to M6 with every other wire held. Its sign-off holds
+       every M7 shape to the base release (frozen layers), and the reserved-track check runs
+       on the changed database.
+     - frozen check of the release 1.3 configuration; reserved-track check in make signoff
+   * - P2. The plan's 20 to 30 ps a stage was a gate with no wire. From the slow-corner tables
+       an x1 RVT gate driving 34 um takes 58 to 94 ps, so a five-stage patch at the full reach
+       costs 330 to 490 ps, and taps load the existing compare by 7 to 15 fF a bit.
+     - medium
+     - Section 12.2 gives the library figures. A patch takes spares well inside the reach,
+       runs beside the path it changes and ends in the x4 buffer where it drives many loads.
+       The change's run records the slack of the changed paths before and after.
+     - run record of release 1.3 (changed-path slack at every corner)
+   * - P3. A 6-bit equality needs six XNOR2, more than the four of a cluster, and the 24 um
+       reach guarantees only one cluster, so the twelve XNOR2 of release 1.3 need three.
+     - medium
+     - Six XNOR2 per cluster, so that one cluster holds a whole equality.
+     - spare check (mix of every cluster); spare list of the release 1.3 run
+   * - P4. The tools refuse to reconnect a dont_touch instance or net, so a change would stop at
+       its first spare.
+     - medium
+     - The change clears dont_touch on the spares and tie nets it uses, reconnects them and
+       sets it again (section 12.4, step 3).
+     - release 1.3 run
+   * - P5. The selected threshold may not exist as a net, and a net search that never drives a
+       first symbol with a pending threshold unlike the active one can pick the wrong net.
+     - medium
+     - The search drives every feeding register at random and independently. A signal that no
+       net carries is built from spares and counted.
+     - equivalence of release 1.3 against the patched synthesis; patched bench run
+       config_corners (first-symbol cases)
+   * - P6. A spare flip-flop with its clock tied could leave unclocked registers or unchecked
+       endpoints in every mode.
+     - medium
+     - None needed. The tie net is a constant, and the early sign-off of the placed block with
+       spares reports no unclocked register and no unconstrained endpoint.
+     - early sign-off in CI; sign-off of release 1.2 (constrained)
+   * - P7. Using the spare flip-flop needs a clock leaf of the right gate and domain, loads that
+       leaf, has no reset pin, and changes a chain's length if stitched.
+     - low
+     - Section 12.3 states how a change uses it. Release 1.3 uses no spare flip-flop.
+     - stated here
+   * - P8. A cluster's TIELO drives 56 inputs, about 55 fF, above the 46 fF allowed on an x1
+       output, and dont_touch blocks repair.
+     - low
+     - None needed. The kit's tie cells carry no capacitance limit and the net never switches,
+       as section 12.1 states.
+     - sign-off electrical check of release 1.2
+   * - P9. 1,050 RVT spare and tie cells raise the RVT share and lower the SLVT share, which
+       could hide a miss of the logic.
+     - low
+     - The Vt limits are judged with and without spares, and both are recorded before and
+       after the recovery.
+     - Vt mix check in make signoff
+   * - P10. Taking out one cluster does not push every region beyond 24 um: an end cluster of a
+       middle row leaves everything within 23.6 um.
+     - low
+     - The check's self-test takes out the cluster whose removal raises the worst distance most.
+     - spare check self-test in CI
+   * - P11. Lattice points on a bank move by up to 10 um plus the keep-out, which can exceed the
+       edge allowance, and later legalizations could move spares after the check.
+     - low
+     - Clusters move to the nearest place on rows at least 6 um from a bank, so they stay out
+       of the bank pin channels. The padding is set again before every legalization, and the
+       distance check runs on the final database too.
+     - spare check on the placed and on the final database

@@ -51,14 +51,14 @@ In functional operation ``scan_en`` and ``scan_mode`` must be held at 0, and
 The block does not detect either input being high outside the scan modes, and
 its outputs are then not specified:
 
-* ``scan_mode`` = 1 holds every clock gate open. The registers of the
-  key-equation solver and the Chien-Forney unit then load in every cycle, and
-  words, uncorrectable flags and counter figures of codewords that are in those
-  units while it is high are not defined. The root counter and the six banks
-  load the same values with their gates open as when gated, and the slicer,
-  framing and the ring are not gated, so all of these keep working.
 * ``scan_en`` = 1 turns every scan flip-flop into a shift register stage, so
-  every register of the block is undefined.
+  every register of the block is undefined. With ``scan_mode`` also at 1 it
+  holds every clock gate open.
+* ``scan_mode`` = 1 alone changes no clock gate from release 1.2 on, since the
+  gates' test enable is ``scan_en`` AND ``scan_mode``. Up to release 1.1 it
+  held every clock gate open, so the registers of the key-equation solver and
+  the Chien-Forney unit loaded in every cycle, and words, flags and counter
+  figures of codewords in those units were not defined.
 
 After either input has been high in functional operation, a core reset and a
 ring reset with both inputs at 0 return the block to the state of section 3.2.
@@ -327,12 +327,16 @@ Bits    Field            Reset   Use
 ======  ===============  ======  ==========================================
 [7]     erasure enable   1       1 marks erasures
 [6]     reserved         0       reads 0, a written 1 is stored as 0
-[5:0]   threshold        8       a symbol with reliability below it is a
-                                 candidate
+[5:0]   threshold        8       a symbol with reliability at or below it
+                                 is a candidate (up to release 1.2: below
+                                 it)
 ======  ===============  ======  ==========================================
 
-With the enable at 0 or the threshold at 0, no symbol is erased. The value is
-applied to the core as described in section 8.1.
+With the enable at 0 no symbol is erased. From release 1.3, a threshold of 0
+erases symbols of reliability 0, and a threshold of 63 makes every symbol a
+candidate, of which the list keeps the 16 least reliable. Up to release 1.2 a
+threshold of 0 erases no symbol. The reset value is 0x88 in every release. The
+value is applied to the core as described in section 8.1.
 
 7.3 Counters
 ------------
@@ -481,5 +485,6 @@ Mode       scan_en    scan_mode    Use
 func       0          0            functional operation
 shift      1          1            both clocks at 10 ns, eight chains
 capture    0          1            clocks at their functional periods, clock
-                                   gates held open
+                                   gates follow their enables (up to
+                                   release 1.1: held open)
 =========  =========  ===========  ============================================

@@ -193,8 +193,11 @@ which it takes from the pending configuration of the ring crossing at the
 first symbol of each codeword and holds for the whole codeword. The reset
 value is T = 8 and E = 1.
 
-A symbol is a candidate when E = 1 and its reliability is strictly below T.
-With E = 0 or T = 0 no symbol is erased. The list holds the 16 candidates of
+Up to release 1.2 a symbol is a candidate when E = 1 and its reliability is
+strictly below T, and with T = 0 no symbol is erased. From release 1.3 it is a
+candidate when E = 1 and its reliability is at or below T (section 12.6), so
+T = 0 erases symbols of reliability 0 and T = 63 makes every symbol a
+candidate. With E = 0 no symbol is erased in either release. The list holds the 16 candidates of
 lowest reliability, kept sorted by reliability and then by position. On equal
 reliability the earlier position wins, so an arriving candidate never
 displaces an entry of equal reliability. Two candidates can arrive in one
@@ -416,7 +419,7 @@ is an estimate and carries a 10% derate.
 The block has two clock domains. The core domain runs on ``clk`` at 1.0 GHz
 and the ring domain on ``ring_clk`` at 100 MHz. The two are asynchronous. The
 core tree has nine gated branches, each behind a ``clock_gate`` instance whose
-test enable is ``scan_mode``. They are listed below with the reason for each.
+test enable is ``scan_en`` AND ``scan_mode`` (section 9). They are listed below with the reason for each.
 The power figures are sign-off's workload run at TT on the release 1.0 layout
 (run record of 2026-12-25, power by unit), and the bank figures rest on the
 typical-only macro views, so they are estimates.
@@ -500,10 +503,20 @@ changes clock domain does so only through a DLLx1 lockup latch, and no chain
 ends on the first stage of a synchronizer. In shift mode the tester drives
 ``clk`` and ``ring_clk`` in phase at 10 ns, so the constraints of that mode time
 the two clocks as one synchronous pair, and the lockup latches hold the half
-cycle where a chain passes from one to the other. In capture mode
-``scan_mode`` holds every clock gate open. In the RTL ``scan_out`` is driven 0 and ``scan_en`` and
-``scan_in`` are unused, so that the RTL, the netlists and the abstract have the
-same ports.
+cycle where a chain passes from one to the other.
+
+The test enable of every clock gate is ``scan_en`` AND ``scan_mode``. In shift
+both are 1 and every gate is open, so each chain gets an edge in every shift
+cycle. In capture ``scan_en`` is 0 and each gate follows its functional
+enable, so a stuck-at fault on an enable is seen in the captured state, and
+the capture mode's constraints time the enables. In functional operation
+``scan_mode`` is 0 and holds the test enable low whatever ``scan_en`` does.
+Release 1.1 and earlier used ``scan_mode`` alone, which held every gate open
+throughout capture (design review, G6).
+
+In the RTL ``scan_out`` is driven 0 and ``scan_in`` is unused, so that the RTL,
+the netlists and the abstract have the same ports. Spare flip-flops (section
+12) join no chain.
 
 10 Floorplan
 ============
@@ -685,3 +698,178 @@ Latency, cycles                  68 (limit 70), constant     68, constant
 TT leakage before Vt recovery    recorded                    0.277 mW of cells, 0.773 mW of banks
 TT leakage after Vt recovery     recorded                    0.018 mW of cells, 0.773 mW of banks
 ===============================  ==========================  =================
+
+12 Spare cells and metal-only changes
+=====================================
+
+From release 1.2 the block carries spare cells, so that a late functional fix
+can be made in the metal layers alone. Release 1.3 makes one such change, the
+erasure candidate rule of section 12.6, on the routed database of release 1.2.
+
+12.1 Count and mix
+------------------
+
+The count is sized to the logic, and the mix to the changes that a decoder of
+this kind is likely to need. The units of release 1.1 (run full7) hold 71,755
+logic cells, besides 2,758 clock tree, repair and scan cells at the top level.
+The solver, root counter, Chien and Forney array and syndrome unit are 76% of
+them and are mostly XNOR2 and NOR2 of the field multipliers, which a metal fix
+cannot rebuild beyond a few bits. The changes that can be foreseen lie in the
+control paths of every unit: a compare against a threshold or a length, a
+counter bit or a flag, a select between two values, an inversion, and at times
+one more register. A 6-bit equality takes six XNOR2, two NAND3 and a NOR2, a
+2-to-1 select an AO22 or AOI22, a counter bit an XOR2 and a flip-flop. One
+cluster holds the XNOR2 of a whole 6-bit equality, since a compare is the most
+likely change and its bits should not come from two clusters.
+
+Each cluster therefore holds the 23 spares below, all RVT, with the two tie
+cells that tie their inputs. Gates are x1, the smallest that the flow may use, since a spare gate drives
+one or two short nets. The buffer is x4, so that a patch can drive the loads
+of an existing control net. RVT keeps the
+leakage of unused spares low and adds to the RVT share of section 11.5.
+
+=============  =====  ==========================================
+Cell           Count  Use
+=============  =====  ==========================================
+XNOR2x1        6      equality and compare bits
+XOR2x1         1      counter and parity bits
+NAND2x1        2      general logic
+NOR2x1         2      general logic
+NAND3x1        2      AND trees of a compare
+NOR3x1         1      AND trees of inverted terms
+AOI21x1        1      flag set and clear
+OAI21x1        1      flag set and clear
+AO22x1         2      2-to-1 select
+AOI22x1        1      2-to-1 select, inverted
+INVx1          2      polarity
+BUFx4f         1      a patch output with many loads
+SDFHx1         1      one more register
+TIELOx1        1      ties every spare input of the cluster
+TIEHIx1        1      a constant 1 for a change, output open
+=============  =====  ==========================================
+
+There are 42 clusters, 966 spares (1.35% of the logic cells) and 84 tie cells,
+1,050 cells in all. Their cell area is 3.35 um2 a cluster, 140.8 um2 in all,
+which is 1.4% of the standard-cell area of release 1.1. A cluster's TIELO
+drives 56 inputs, about 55 fF. The kit's tie cells carry no capacitance limit,
+and a tie net never switches.
+
+12.2 Placement
+--------------
+
+The clusters lie on a staggered lattice over the whole core, found by query of
+the core box. Five rows lie at heights of 0.1, 0.3, 0.5, 0.7 and 0.9 of the
+core. The first, third and fifth rows hold eight clusters at x of 1/16, 3/16
+and so on up to 15/16 of the core width. The second and fourth rows hold nine,
+at x of 0, 1/8, and so on up to 1 of the width, the two end clusters 3 um
+inside the core. A lattice point where its cluster would not fit on rows, or
+would come within 6 um of a bank, moves to the nearest place where it fits,
+which keeps the clusters out of the bank pin channels. On this core
+(231.3 x 114.5 um) neighbouring clusters
+are 25.6 to 28.9 um apart. No point of the core is more than 16 um from a lattice
+point, except along the north and south edges, where the worst is 18.4 um.
+
+The cells of a cluster are laid in three rows around their lattice point, two
+sites apart, and legalized by the flow's detailed placement with one free site
+on each side of each spare, so that a later route can reach every pin. No logic cell may be
+more than 24 um, centre to centre, from a spare of each kind of the mix. This
+leaves 8 um over the lattice for the spread of a cluster and its
+legalization (6 um along the north and south edges). The floorplan check of the placed block measures this distance
+for every kind, and fails when one cluster is taken out.
+
+A patch gate 24 um from the logic it joins has up to about 34 um of
+Manhattan wire on each side. At the signal wire's 0.032 kOhm and 0.173 fF a
+micron, 34 um is 1.1 kOhm and 5.9 fF, and adds 3 to 7 ps of RC delay. The
+gate is the larger part. From the kit's slow-corner tables, an x1 RVT gate
+driving 34 um takes 58 to 65 ps with a sharp input and 79 to 94 ps at the
+110 to 120 ps slew that such a stage hands on. A chain of five such stages at
+the full reach therefore costs 330 to 490 ps with the 5% derate, and a tap on
+an existing net adds 7 to 15 fF to its driver, 30 to 90 ps on an x1 driver.
+A patch takes its spares well inside the reach where its path has little
+slack, puts its longest chain beside the existing path rather than in series
+with it, and ends in the x4 buffer where it drives many loads. The run of a
+change records the slack of the changed paths before and after.
+
+12.3 Ties, clock and test
+-------------------------
+
+Every input of a spare gate and of the spare flip-flop (D, SI, SE and CLK) is
+tied to the TIELO output of its own cluster. Spare outputs have no net. The
+gates, the tie cells and the tie nets are dont_touch, so that no repair,
+resizing or buffering touches them. The spare flip-flop is not dont_touch,
+because the tree builder stops on a dont_touch register (ODB-0370). Its clock
+is tied low, so it is not a sink of any clock, and it is left out of the scan
+chains. A change that uses it connects its clock to the nearest leaf net of
+its domain and its scan pins into a chain, in metal.
+
+Every flow step finds the spares by their names, ``spare_<cluster>_<kind>_<n>``
+and ``spare_<cluster>_tielo`` or ``_tiehi``, never by a list. The scan stitch
+and the stitch after the tree skip them, the Vt recovery and the slew repair
+leave them as placed, and the hold repair cannot reach them. Their padding is
+set again before every later legalization, since the legalizer keeps it only
+for one session, and the distance check runs on the final database as well as
+on the placed one.
+
+The spares count in the cell counts, the standard-cell area and the Vt mix,
+which are given with and without them. The Vt limits must hold on both
+figures, so that 1,050 RVT cells cannot hide a miss of the logic. Their
+leakage is in the power figure, about 0.1 uW at TT, and their inputs never
+switch.
+
+12.4 A metal-only change
+------------------------
+
+A change is first made in the RTL, the testbench and the reference model, as
+patches applied to copies of the frozen files, so that the frozen files still
+rebuild the base release. The patched RTL is synthesized, and the change is
+then made on the base release's final database by a script of its own (a flow
+variant), which proceeds as follows:
+
+1. It finds the logic to change by function, not by name. Register names hold
+   from synthesis to layout, gate and net names do not. The script starts
+   from the registers that feed the changed logic and from the loads that it
+   drives, and picks the existing nets whose values equal the RTL signals
+   that the patch needs, by simulating the unit's gates with every feeding
+   register random and independent, so that cases such as a first symbol
+   with a pending threshold unlike the active one are driven. A signal that
+   no net carries is built from spares too, and counted in the patch.
+2. It builds the patch from spares only. For each patch gate it takes the free
+   spare of that kind nearest to the centre of the pins that the gate joins,
+   and stays within the reach of section 12.2.
+3. It clears dont_touch on the used spares and their tie nets, disconnects
+   the used inputs from the tie net, connects the patch and sets dont_touch
+   again. No cell is added, removed, moved or resized.
+4. It destroys the wires of the touched nets only, and routes them again on
+   M2 to M6 with the rest of the block held in place, so that the base
+   layers, the other nets' wires and every M7 shape (the straps and the
+   reserved tracks) stay unchanged. The frozen comparison holds M7, and the
+   reserved-track check of the routed block runs on the changed database too.
+5. It writes the database, the GDS and the views, and the change is signed off
+   by its own configuration: equivalence against the synthesis of the patched
+   RTL, the patched bench, coverage and mutants on the patched RTL, timing in
+   every mode and corner, and a frozen comparison with the base release that
+   allows no added cell and no change below the metal.
+
+12.5 Release 1.2
+----------------
+
+Release 1.2 is release 1.1 with the spares of this section and the clock gates'
+test enable of section 9. Its function is unchanged.
+
+12.6 Release 1.3: erasure candidate rule
+----------------------------------------
+
+In release 1.3 a symbol is a candidate when E = 1 and its reliability is at or
+below T. T = 0 then erases symbols of reliability 0, T = 63 makes every symbol
+a candidate (the list still keeps the 16 of lowest reliability), and E = 0
+erases none. The reset value of CONFIG stays 0x88. Releases up to 1.2 keep the
+rule of section 4 (strictly below T).
+
+The change adds the equality of reliability and T to each of the two
+candidates (a and b): the new candidate is the old one ORed with E, valid and
+equality. Each equality takes six XNOR2, two NAND3, a NAND2 for E and valid,
+a NOR3, and the OR takes a NOR2 and an INVx1. The marker takes T from the pending configuration at the
+first symbol of a codeword, so the equality compares against the same
+selected threshold as the existing compare, found by function as in section
+12.4. The clusters within reach of the marker hold enough of each kind for
+both lanes.

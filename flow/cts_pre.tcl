@@ -2,6 +2,8 @@
 # cts_pre.tcl  Clock wire model and bank clocks before the tree
 # ============================================================================
 
+source $::env(PROJECT_ROOT)/flow/spare_padding.tcl
+
 # Clock nets are routed on M4 and above, mostly M5, so the tree builder and the
 # estimates after it take M5's resistance instead of the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5

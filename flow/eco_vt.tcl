@@ -82,7 +82,7 @@ utl::info FLW 910 "eco_vt: [dict size $clock_cells] clock network cells kept"
 set candidates {}
 foreach cell [get_cells -hierarchical *] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} {
+    if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {![regexp {^(?!TAPCELL|FILLER|DECAP)(.+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> base flavour]} {

@@ -47,11 +47,11 @@ FLOORPLAN_INPUTS = flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc \
                    flow/scan_swap.tcl flow/floorplan.tcl flow/pin_placement.tcl flow/macro_placement.tcl \
                    flow/routing_layers.tcl flow/pdn.tcl flow/reserved_track_grid.tcl \
                    flow/reserved_tracks.tcl
-PLACE_INPUTS     = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl \
-                   flow/place_picture.py
+PLACE_INPUTS     = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+                   flow/spare_padding.tcl flow/place_report.tcl flow/place_picture.py
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/gate_sizing.tcl flow/scan_order.tcl \
-                   flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
-ROUTE_INPUTS     = flow/routing_layers.tcl
+                   flow/spare_padding.tcl flow/fec_rx_flow.sdc constraints/fec_rx_func.sdc
+ROUTE_INPUTS     = flow/routing_layers.tcl flow/spare_padding.tcl
 VT_INPUTS        = flow/eco_vt.tcl flow/eco_slew.tcl
 
 # A stage reads only the sections of config.mk above the next stage's title;
@@ -111,8 +111,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.stamp
 $(FLOW_STAMPS)/place.stamp: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call flow_stamp,$(LAYOUT_DONT_USE) $(PLACE_SETTINGS),$(PLACE_INPUTS) $(FLOW_STAMPS)/floorplan.stamp)
 
+# The legalizer holds the spare cells' padding only within its own session, so
+# each stage that legalizes sets it again (cts_pre.tcl for the clock tree).
 $(PLACED_ODB): $(FLOW_STAMPS)/place.stamp
-	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-place
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	    PRE_DETAIL_PLACE_TCL=$(FLOW_ROOT)/flow/spare_padding.tcl do-place
 	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 
@@ -132,7 +135,8 @@ $(FLOW_STAMPS)/route.stamp: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_stamp,$(LAYOUT_DONT_USE) $(ROUTE_SETTINGS),$(ROUTE_INPUTS) $(FLOW_STAMPS)/cts.stamp)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.stamp
-	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_1_grt
+	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	    PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/spare_padding.tcl do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -55,6 +55,9 @@ set sized_gates {}
 set gate_pins  [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        continue
+    }
     set gate  [gate_above [$iterm getNet]]
     if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend sized_gates $gate

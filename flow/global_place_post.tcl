@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_post.tcl  After global placement: channels and scan chains
+# global_place_post.tcl  After global placement: channels, scan, spares
 # ============================================================================
 
 # The half-density blockages in the bank pin channels only steer global
@@ -13,3 +13,4 @@ foreach blockage [$block getBlockages] {
 }
 
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/spare_cells.tcl

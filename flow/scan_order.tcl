@@ -191,7 +191,7 @@ set ::scan_flop_place   [dict create]
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     set clock_iterm [sta::sta_to_db_pin $clock_pin]
     set flop        [$clock_iterm getInst]
-    if {![string match SDFH* [scan_master $flop]]} {
+    if {![string match SDFH* [scan_master $flop]] || [string match spare_* [$flop getName]]} {
         continue
     }
     set flop_name     [$flop getName]

@@ -72,6 +72,7 @@ proc center {inst} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [center $inst] x y
     set clock [clock_of $inst]
     lappend flops [list $x $y [$inst getName] $clock [first_stage $inst $clock]]

@@ -318,7 +318,8 @@ def scan_loads(net, depth=0):
 
 
 def check_chains(block):
-    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    flops = [i for i in block.getInsts()
+             if i.getMaster().getName().startswith("SDFH") and not i.getName().startswith("spare_")]
     plain = [i for i in block.getInsts() if i.getMaster().getName().startswith(("DFFH", "DFFL"))]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
 
@@ -346,7 +347,9 @@ def check_chains(block):
                 net = inst.findITerm("Q").getNet()
         check(end is not None, f"chain {chain}: scan_in[{chain}] through {length} flops to scan_out[{chain}]")
         lengths.append(length)
-    check(len(visited) == len(flops), f"chains hold all {len(flops)} scan flops ({len(visited)} reached)")
+    spares = sum(1 for i in block.getInsts() if i.getName().startswith("spare_") and i.getMaster().isSequential())
+    check(len(visited) == len(flops),
+          f"chains hold all {len(flops)} scan flops ({len(visited)} reached, {spares} spare flops left out)")
     if lengths:
         check(max(lengths) - min(lengths) <= 1, f"chains balanced ({min(lengths)} to {max(lengths)} flops)")
 

@@ -39,8 +39,28 @@ mkdir -p build/ci
 # ------------------------------------------------------------------------------
 # Function: model, units, bench and mutants
 # ------------------------------------------------------------------------------
+# The ECO configuration's function runs in the background beside the units
+eco_function() {
+    make eco-sources eco-model-test &&
+        signoff_step build/ci/eco-function.log signoff run signoff/fec_rx_eco.toml --only lock,design,bench \
+            -j 4 --out build/signoff/ci-eco-function
+}
+
+# Status of a background job, with its output
+finish() {
+    local pid=$1 log=$2
+    wait "$pid"
+    local status=$?
+    cat "$log"
+    return $status
+}
+
+eco_function > build/ci/eco-function.out 2>&1 &
+eco_pid=$!
+
 step model      make model-test
 step units      make unit-test
+step eco-function  finish $eco_pid build/ci/eco-function.out
 step function   signoff_step build/ci/function.log signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # ------------------------------------------------------------------------------
@@ -50,6 +70,8 @@ step place      make place
 step early      signoff_step build/ci/early.log make early
 step floorplan  make check-floorplan
 step floorplan-bad-input  python3 tests/check_floorplan.py --self-test
+step spares     python3 tests/check_spares.py
+step spares-missing-cluster  python3 tests/check_spares.py --self-test
 step scan       make scan-shift
 step scan-broken-chains   python3 tests/scan/scan_shift.py --self-test
 

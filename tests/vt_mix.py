@@ -25,9 +25,13 @@ foreach lib {LIBS} {
 read_db {ODB}
 set block [ord::get_db_block]
 
-# The self-test turns every RVT cell into its SLVT twin before counting.
+# The self-test turns every RVT cell into its SLVT twin before counting. The
+# spare cells are dont_touch, which forbids a swap, so they stay RVT.
 if {SELF_TEST} {
     foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
         if {[regexp {^(.+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
             set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
             if {$twin ne "NULL"} {
@@ -38,12 +42,17 @@ if {SELF_TEST} {
 }
 
 set counts {SL 0 L 0 R 0}
+set spares {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {
     if {[regexp {^(?!TAPCELL|FILLER|DECAP).*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
         dict incr counts $flavour
+        if {[string match spare_* [$inst getName]]} {
+            dict incr spares $flavour
+        }
     }
 }
 puts "COUNTS [dict get $counts SL] [dict get $counts L] [dict get $counts R]"
+puts "SPARES [dict get $spares SL] [dict get $spares L] [dict get $spares R]"
 report_power
 """
 
@@ -74,16 +83,23 @@ def measure(odb_path, self_test):
         os.unlink(script_path)
     output = result.stdout
     counts = re.search(r"^COUNTS (\d+) (\d+) (\d+)", output, re.M)
+    spares = re.search(r"^SPARES (\d+) (\d+) (\d+)", output, re.M)
     total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", output, re.M)
     macro = re.search(r"^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", output, re.M)
-    if result.returncode != 0 or counts is None or total is None or macro is None:
+    if result.returncode != 0 or counts is None or spares is None or total is None or macro is None:
         sys.stderr.write(output[-3000:] + result.stderr[-3000:])
         raise RuntimeError("openroad did not report the cell counts and power")
-    slvt, lvt, rvt = (int(value) for value in counts.groups())
+    with_spares = [int(value) for value in counts.groups()]
+    without_spares = [count - spare for count, spare in zip(with_spares, (int(value) for value in spares.groups()))]
     # The banks leak the same before and after, so cells and banks are apart.
     cell_leakage_mw = (float(total.group(3)) - float(macro.group(3))) * 1e3
     bank_leakage_mw = float(macro.group(3)) * 1e3
-    return slvt, lvt, rvt, cell_leakage_mw, bank_leakage_mw
+    return with_spares, without_spares, cell_leakage_mw, bank_leakage_mw
+
+
+def shares_of(counts):
+    total = sum(counts)
+    return total, {name: 100.0 * count / total for name, count in zip(("SLVT", "LVT", "RVT"), counts)}
 
 
 def main():
@@ -101,25 +117,32 @@ def main():
         print(f"FAIL  missing {args.odb}")
         return 1
 
-    slvt, lvt, rvt, cell_leakage_mw, bank_leakage_mw = measure(args.odb, args.self_test)
-    total = slvt + lvt + rvt
-    shares = {name: 100.0 * count / total for name, count in (("SLVT", slvt), ("LVT", lvt), ("RVT", rvt))}
+    with_spares, without_spares, cell_leakage_mw, bank_leakage_mw = measure(args.odb, args.self_test)
+    total, shares = shares_of(with_spares)
+    bare_total, bare_shares = shares_of(without_spares)
     line = (f"{args.label:<8} cells {total:6d}  SLVT {shares['SLVT']:5.1f} %  LVT {shares['LVT']:5.1f} %  "
             f"RVT {shares['RVT']:5.1f} %  TT leakage cells {cell_leakage_mw:.4f} mW, banks {bank_leakage_mw:.4f} mW")
+    # The limits hold with the spare cells and without them, so that the
+    # unused RVT spares cannot hide a miss of the logic.
+    bare_line = (f"{args.label:<8} cells {bare_total:6d}  SLVT {bare_shares['SLVT']:5.1f} %  "
+                 f"LVT {bare_shares['LVT']:5.1f} %  RVT {bare_shares['RVT']:5.1f} %  without the "
+                 f"{total - bare_total} spare cells")
     print(line)
+    print(bare_line)
     if args.record:
         with open(args.record, "a") as handle:
-            handle.write(line + "\n")
+            handle.write(line + "\n" + bare_line + "\n")
 
     if args.figure_only:
         print(f"figure only ({args.label}), not judged against the Vt mix")
         return 0
 
     failures = []
-    if shares["SLVT"] > SLVT_LIMIT:
-        failures.append(f"SLVT {shares['SLVT']:.1f} % over {SLVT_LIMIT:.0f} %")
-    if shares["RVT"] < RVT_FLOOR:
-        failures.append(f"RVT {shares['RVT']:.1f} % under {RVT_FLOOR:.0f} %")
+    for label, figures in (("with spares", shares), ("without spares", bare_shares)):
+        if figures["SLVT"] > SLVT_LIMIT:
+            failures.append(f"SLVT {figures['SLVT']:.1f} % over {SLVT_LIMIT:.0f} % {label}")
+        if figures["RVT"] < RVT_FLOOR:
+            failures.append(f"RVT {figures['RVT']:.1f} % under {RVT_FLOOR:.0f} % {label}")
     for failure in failures:
         print("FAIL  " + failure)
 
@@ -128,7 +151,7 @@ def main():
               else "self-test: the all-SLVT copy passed, so the check is broken")
         return 0 if failures else 1
     if not failures:
-        print("PASS  Vt mix within SLVT <= 28 % and RVT >= 30 %")
+        print("PASS  Vt mix within SLVT <= 28 % and RVT >= 30 %, with and without spares")
     return 1 if failures else 0
 
 
