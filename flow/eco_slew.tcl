@@ -81,6 +81,9 @@ foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
         continue
     }
+    if {[string match spare_* [get_full_name $pin]]} {
+        continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $data_slew_bound} {
         continue
@@ -109,11 +112,22 @@ proc typical_slew {pin} {
                       [$vertex slew_scenes_string fall $::typical max 0 3])}]
 }
 
+# Spare flops hang on their tie nets and stay as they are.
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![string match spare_* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 proc worst_clock_slew {} {
     set worst 0.0
     set name  ""
     set over  0
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [register_clock_pins] {
         set slew [typical_slew $pin]
         if {$slew > $::clock_slew_bound} {
             incr over
@@ -129,7 +143,7 @@ proc worst_clock_slew {} {
 # Pins over a bound, by the instance that drives them
 proc slow_clock_pins {bound} {
     set found [dict create]
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [register_clock_pins] {
         set slew [typical_slew $pin]
         if {$slew <= $bound} {
             continue
@@ -155,7 +169,9 @@ utl::info FLW 929 [format "eco_slew: clock pins at TT, worst %.1f ps at %s, %d o
 # ----------------------------------------------------------------------------
 # Clock drivers: SLVT flavour, then the next drive strength
 # ----------------------------------------------------------------------------
-# A flavour swap keeps the footprint and every wire. Where it is not enough,
+# A flavour swap keeps the footprint, but global routing, which watches the
+# edits from here on, takes the wires off every net of the swapped cell, so
+# those nets are routed again below. Where a swap is not enough,
 # the buffer takes the next size up, to be legalized and routed below. The
 # new route moved the far pin of a resized leaf by 1.5 ps in trials, so a
 # resized driver's pins are held 2 ps lower. A bank clock pin (25 fF) at the
@@ -410,64 +426,109 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell
-# that no change touched, where the Vt swap gave the cell a new master among
-# old wires. The data wires of that cell and of its neighbours are then taken
-# off and the route runs again, at most three times. Clock wires stay, since
-# the tree's nets rerouted beside the rails left spacing markers.
-proc reroute_around {block names margin} {
-    set nets [dict create]
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
+# ----------------------------------------------------------------------------
+# Old wires that end on a gcell line over a pin
+# ----------------------------------------------------------------------------
+# The router cuts every route at its worker edges, which lie on gcell lines,
+# so a routed block keeps wire ends on those lines. An incremental route takes
+# an old net into a worker from its wire ends. Where such an end lies on a pin
+# whose access points all sit in the next worker, as on the long M2 scan
+# enable pin of SDFHx1, the route stops with DRT-1231 on a cell that no change
+# touched. Those nets are routed again with the changed ones.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set on_x [dict create]
+set on_y [dict create]
+foreach x $grid_x {
+    dict set on_x $x 1
+}
+foreach y $grid_y {
+    dict set on_y $y 1
+}
+
+proc crosses_line {lines low high} {
+    set index [lsearch -sorted -integer -bisect $lines $high]
+    return [expr {$index >= 0 && [lindex $lines $index] >= $low}]
+}
+
+proc end_on_pin {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[crosses_line $::grid_x [$rect xMin] [$rect xMax]] ||
+                [crosses_line $::grid_y [$rect yMin] [$rect yMax]]} {
+                lappend pins [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
         }
-        if {$inst eq "NULL"} {
-            utl::error FLW 939 "eco_slew: no instance $name"
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
-                [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+    }
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
                 continue
             }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-                    dict set nets [$net getName] $net
+            set layer [[$shape getTechLayer] getName]
+            set x_min [$shape xMin]
+            set y_min [$shape yMin]
+            set x_max [$shape xMax]
+            set y_max [$shape yMax]
+            foreach pin $pins {
+                lassign $pin pin_layer pin_x_min pin_y_min pin_x_max pin_y_max
+                if {$pin_layer ne $layer || $pin_x_min > $x_max || $pin_x_max < $x_min ||
+                    $pin_y_min > $y_max || $pin_y_max < $y_min} {
+                    continue
+                }
+                foreach x [list $x_min $x_max] {
+                    if {[dict exists $::on_x $x] && $x >= $pin_x_min && $x <= $pin_x_max} {
+                        return 1
+                    }
+                }
+                foreach y [list $y_min $y_max] {
+                    if {[dict exists $::on_y $y] && $y >= $pin_y_min && $y <= $pin_y_max} {
+                        return 1
+                    }
                 }
             }
         }
     }
-    dict for {name net} $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    return [dict size $nets]
+    return 0
 }
 
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_slew_drc.rpt \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+set edge_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
     }
-    set names {}
-    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $route_log] {
-        lappend names $name
+    if {[end_on_pin $net]} {
+        dict set edge_nets [$net getName] $net
     }
-    set names [lsort -unique $names]
-    if {$attempt > 3 || [llength $names] == 0} {
-        error $message
-    }
-    set count [reroute_around $block $names [expr {round(2.0 * $dbu)}]]
-    utl::warn FLW 938 "eco_slew: route stopped at [join $names {, }]; $count nets around them taken off, attempt [expr {$attempt + 1}]"
+}
+dict for {name net} $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 940 "eco_slew: [dict size $edge_nets] more nets with a wire end on a gcell line over a pin routed again"
+global_route -end_incremental
+
+# A route that has stopped leaves its partial wires and markers in the
+# router, and a second detailed_route in this session reports those markers
+# to the end, so the route runs once.
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_slew_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+set report  [open $::env(REPORTS_DIR)/7_eco_slew_drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+    utl::error FLW 941 "eco_slew: $markers router markers left in 7_eco_slew_drc.rpt"
 }
 
 filler_placement $::env(FILL_CELLS)
