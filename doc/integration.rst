@@ -81,12 +81,18 @@ Clock to output         40.5         26.7         18.0
 
 The project's constraints take their port budgets from a procedure of the
 sign-off installation, which counts each budget from the clock pin of the
-register nearest the mean clock arrival at every corner. The hand-off
-constraints name that register by ``-reference_pin`` and keep every other line.
-The register and its offsets from the mean are given in each file's header.
-The reference pin keeps the budgets right at every corner, which one plain
-number could not do (the mean arrival of ``clk`` is 306.7 ps at the
-slow corner and 175.8 ps at the fast one).
+register nearest the mean clock arrival at each corner. Several registers lie
+within a few hundredths of a picosecond of the mean, and their early and late
+arrivals differ by up to about 2 ps under the derates, so the hand-off
+constraints cannot simply name one of them. For each clock they name one
+reference register for the inputs and one for the outputs by
+``-reference_pin``, and raise every ``-max`` delay and lower every ``-min``
+delay by a margin, rounded up to 0.1 ps, that makes the budget at least as
+tight as from any register that the procedure could pick at any corner. The
+registers and margins are given in each file's header. The reference pin keeps
+the budgets right at every corner, which one plain number could not do (the
+mean arrival of ``clk`` is about 307 ps at the slow corner and 176 ps at the
+fast one).
 
 Each view has a check of its own (``make views-check``): the abstract's pins
 against section 4 and the reserved tracks against section 5, the timing
@@ -94,16 +100,15 @@ models' port arcs against the routed block timed at the same corner (within
 0.5 ps, and the late clock-to-output also within the output wire's delay,
 which the late model leaves out), the early models' clock-to-output and
 transition against the block's earliest output paths at every load of the
-table (within 0.5 ps), and the stand-alone constraints against the slack of
-the sign-off run. The last check allows the difference between the early and
-late clock arrivals of the hand-off's reference register and of the register
-that sign-off's port budget procedure picks at that corner alone, plus 0.5 ps: two registers
-whose mean arrivals agree can differ in their early and late arrivals by the
-spread of their own clock paths under the derates. In run full7 that
-difference was 2.6 ps at the slow corner, 1.4 ps at the typical and 0.1 ps at
-the fast one, and the hand-off constraints gave 1.3 ps more setup slack than
-sign-off at the typical corner (on ``scan_out[1]``) and the same slack
-elsewhere.
+table (within 0.5 ps), and the stand-alone constraints against sign-off. The
+last check times each mode and corner twice, with the hand-off constraints and
+with the project's constraints counted from the register that sign-off
+recorded, and compares the setup and hold slack at every port. It fails where
+the hand-off constraints are kinder than sign-off by more than 0.5 ps, or
+tighter by more than 5 ps. On the layout of release 1.1 (run full7) they were
+at most 0.00 ps kinder and at most 2.13 ps tighter (``rx_sample`` setup at the
+slow corner). The constraints of release 1.1 itself were up to 1.92 ps kinder
+at the slow corner.
 
 The timing models have the following limits, which the top must allow for:
 
@@ -227,7 +232,9 @@ map and the counter read rules are in the fec_rx interface, sections 6 and 7.
 
 The port budgets by mode are listed below, as maximum external delays with a
 minimum of 0, each counted from the clock arrival at the reference register
-of section 2.
+of section 2. The hand-off constraints carry the margins of section 2 on top
+of them (for example 400.2 and -0.2 ps for ``rx_*`` and 451.1 and -0.3 ps for
+``pcs_*`` in run full7's views).
 
 ==================================  ============  ============  ============
 Ports                               func          capture       shift
@@ -252,7 +259,8 @@ port drives one buffer of its own. The chains are ordered by clock arrival
 once the clock tree is built, so their order follows the layout. Shift runs
 at 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks driven in
 phase. Capture runs at the functional clock periods with ``scan_en`` = 0 and
-``scan_mode`` = 1, which holds the clock gates open. In functional operation
+``scan_mode`` = 1. The clock gates are open in shift and follow their enables
+in capture, since their test enable is ``scan_en`` AND ``scan_mode``. In functional operation
 both must be held at 0 (fec_rx interface, section 2).
 
 11 Timing margins
