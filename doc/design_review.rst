@@ -295,7 +295,8 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
    * - P11. Lattice points on a bank move by up to 10 um plus the keep-out, which can exceed the
        edge allowance, and later legalizations could move spares after the check.
      - low
-     - Clusters move to the nearest place on rows at least 6 um from a bank, so they stay out
-       of the bank pin channels. The padding is set again before every legalization, and the
-       distance check runs on the final database too.
+     - A cluster moves to the nearest place where it fits on rows; two clusters sit in the
+       pin channels of symbol banks 1 and 3, since a 6 um margin to the banks (run full8) left
+       the channel logic 27 to 29 um from spares. The padding is set again before every
+       legalization, and the distance check runs on the final database too.
      - spare check on the placed and on the final database

@@ -762,9 +762,11 @@ the core box. Five rows lie at heights of 0.1, 0.3, 0.5, 0.7 and 0.9 of the
 core. The first, third and fifth rows hold eight clusters at x of 1/16, 3/16
 and so on up to 15/16 of the core width. The second and fourth rows hold nine,
 at x of 0, 1/8, and so on up to 1 of the width, the two end clusters 3 um
-inside the core. A lattice point where its cluster would not fit on rows, or
-would come within 6 um of a bank, moves to the nearest place where it fits,
-which keeps the clusters out of the bank pin channels. On this core
+inside the core. A lattice point where its cluster would not fit on rows
+moves to the nearest place where it fits. Two clusters fall in the pin
+channels west of symbol banks 1 and 3, where the bank clock gates and wrapper
+registers sit, and take three of the channel's 80 rows; a cluster kept out
+of these channels left their logic 28 um from the nearest spare. On this core
 (231.3 x 114.5 um) neighbouring clusters
 are 25.6 to 28.9 um apart. No point of the core is more than 16 um from a lattice
 point, except along the north and south edges, where the worst is 18.4 um.
@@ -865,11 +867,16 @@ a candidate (the list still keeps the 16 of lowest reliability), and E = 0
 erases none. The reset value of CONFIG stays 0x88. Releases up to 1.2 keep the
 rule of section 4 (strictly below T).
 
-The change adds the equality of reliability and T to each of the two
-candidates (a and b): the new candidate is the old one ORed with E, valid and
-equality. Each equality takes six XNOR2, two NAND3, a NAND2 for E and valid,
-a NOR3, and the OR takes a NOR2 and an INVx1. The marker takes T from the pending configuration at the
-first symbol of a codeword, so the equality compares against the same
-selected threshold as the existing compare, found by function as in section
-12.4. The clusters within reach of the marker hold enough of each kind for
-both lanes.
+The synthesized marker has no single net for either candidate: the list
+logic reads 35 nets inside the two compares as well as their outputs, so a
+patch at the candidates would not cover every use. The change is therefore
+made at bit 0 of the compares' inputs, where it is exact. The compares are fed
+a threshold T' with bit 0 set and reliabilities r' with bit 0 cleared when T
+is odd. For an even T, r < T' is r < T + 1, which is r <= T. For an odd T
+(63 included), T' = T and r' is even, so r' < T exactly when r <= T. The
+selected threshold's bit 0 and each lane's r' take four spares (an AOI22 and
+an AO22 for the select, a NOR2 for each lane) and a TIEHI, and ten existing
+pins move to them or to a constant. The next state of the active threshold
+register keeps its old function through the AO22. Equivalence against the
+synthesis of the patched RTL proves the change, and the patched bench tests
+it.

@@ -101,27 +101,8 @@ foreach cell [lsort -integer -decreasing -index 2 $cells] {
     lset widths $shortest [expr {[lindex $widths $shortest] + [lindex $cell 2] + 2 * $site_w}]
 }
 
-# Banks with a margin around them. The margin keeps clusters out of the pin
-# channels between banks, which the wrapper registers and hold buffers need.
-set bank_margin [expr {round(6.0 * $dbu)}]
-set bank_boxes  {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend bank_boxes [list [expr {[$box xMin] - $bank_margin}] [expr {[$box yMin] - $bank_margin}] \
-            [expr {[$box xMax] + $bank_margin}] [expr {[$box yMax] + $bank_margin}]]
-    }
-}
-
 # A lattice point lies in the middle row of its cluster, centred on it.
-proc cluster_fits {spans widths middle row_h x banks} {
-    set half [expr {[tcl::mathfunc::max {*}$widths] / 2}]
-    foreach box $banks {
-        lassign $box x0 y0 x1 y1
-        if {$x + $half > $x0 && $x - $half < $x1 && $middle + 2 * $row_h > $y0 && $middle - $row_h < $y1} {
-            return 0
-        }
-    }
+proc cluster_fits {spans widths middle row_h x} {
     for {set r 0} {$r < 3} {incr r} {
         set start [expr {$x - [lindex $widths $r] / 2}]
         if {![on_rows $spans [expr {$middle + ($r - 1) * $row_h}] $start [expr {$start + [lindex $widths $r]}]]} {
@@ -186,7 +167,7 @@ for {set c 0} {$c < [llength $lattice]} {incr c} {
         set x [expr {$lattice_x + $dx}]
         set y [expr {$lattice_y + $dy}]
         set middle [expr {$core_y0 + (($y - $core_y0) / $row_h) * $row_h}]
-        if {[cluster_fits $row_spans $widths $middle $row_h $x $bank_boxes]} {
+        if {[cluster_fits $row_spans $widths $middle $row_h $x]} {
             set found 1
             break
         }
