@@ -345,14 +345,24 @@ foreach name [dict keys $slow_data] {
         set sum_y 0.0
         foreach load [lindex $groups $i] {
             lassign $load iterm x y
-            lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            # The database's names carry escaped brackets, so the pin is found
+            # by its path, which a get_pins pattern would escape twice.
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                utl::error FLW 942 "eco_slew: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            lappend pins $pin
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
         set count_in_group [llength [lindex $groups $i]]
         set x [expr {$sum_x / $count_in_group / $dbu}]
         set y [expr {$sum_y / $count_in_group / $dbu}]
-        insert_buffer -buffer_cell $split_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+        set timing_net [sta::find_net $name]
+        if {$timing_net eq "NULL" || $timing_net eq ""} {
+            set timing_net [get_nets [string map {[ \\[ ] \\]} $name]]
+        }
+        insert_buffer -buffer_cell $split_buffer -net $timing_net \
             -load_pins $pins -location [list $x $y] \
             -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
         incr count
