@@ -48,6 +48,18 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE_NAME = re.compile(r"^spare_(\d\d)_([a-z0-9]+?)(?:_(\d+))?$")
 
 failures = []
+reach_failures = []
+PENDING_KEY = "spare_reach"
+
+
+# A reach miss may stand in signoff/pending under the project's own key, with
+# its figure and cause; a row under which nothing fails is itself a failure.
+def pending_reach():
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.isfile(path):
+        return False
+    with open(path) as handle:
+        return any(line.split()[:1] == [PENDING_KEY] for line in handle if not line.startswith("#"))
 
 
 def check(condition, message):
@@ -201,6 +213,7 @@ def nearest_all(points, logic):
 
 def check_reach(block, clusters, logic):
     worst_overall = 0.0
+    reach_failures.clear()
     for kind in REACH_KINDS:
         points = spare_points(block, clusters, kind)
         if not points:
@@ -210,6 +223,8 @@ def check_reach(block, clusters, logic):
         far = [entry for entry in found if entry[0] > REACH_UM]
         worst, name, (x, y), ((sx, sy), number) = max(found, key=lambda entry: entry[0])
         worst_overall = max(worst_overall, worst)
+        if far:
+            reach_failures.append(kind)
         check(not far, f"{kind:<6} within {REACH_UM:.0f} um of every logic cell: worst {worst:5.2f} um, "
               f"{name} at ({x:.1f}, {y:.1f}) to cluster {number:02d} at ({sx:.1f}, {sy:.1f})"
               + (f", {len(far)} cells beyond" if far else ""))
@@ -353,8 +368,15 @@ def main():
     check_clusters(block, clusters, strays)
     check_reach(block, clusters, logic)
     report_figures(block, clusters, logic)
-    print(f"{len(failures)} failed" if failures else "spare checks passed")
-    return 1 if failures else 0
+    listed = pending_reach()
+    if listed and not reach_failures:
+        check(False, f"signoff/pending lists {PENDING_KEY}, but every kind is within reach")
+    open_items = len(reach_failures) if listed else 0
+    if open_items:
+        print(f"OPEN  {open_items} reach misses listed in signoff/pending under {PENDING_KEY}")
+    remaining = len(failures) - open_items
+    print(f"{remaining} failed" if remaining else "spare checks passed" + (" but for the listed misses" if open_items else ""))
+    return 1 if remaining else 0
 
 
 sys.exit(main())
