@@ -21,6 +21,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Tests
