@@ -11,9 +11,12 @@ inside. It takes six equalized samples a cycle from the DSP on its west edge,
 sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
-figures below come from sign-off run full7 and the views built from its
-layout, which is the layout of release 1.1 and of the views committed in
-views/. The figures of release 1.0 (run full5) are in its run record.
+views committed in views/ are those of run full9, the candidate of release
+1.2, which adds spare cells (section 13) to release 1.1. The margins of
+section 11 and the clock test enable of section 10 are full9's; the other
+figures below come from sign-off run full7, the layout of release 1.1, and
+were not measured again for full9 unless stated. The figures of release 1.0
+(run full5) are in its run record.
 
 2 Views
 =======
@@ -105,10 +108,10 @@ last check times each mode and corner twice, with the hand-off constraints and
 with the project's constraints counted from the register that sign-off
 recorded, and compares the setup and hold slack at every port. It fails where
 the hand-off constraints are kinder than sign-off by more than 0.5 ps, or
-tighter by more than 5 ps. On the layout of release 1.1 (run full7) they were
-at most 0.00 ps kinder and at most 2.13 ps tighter (``rx_sample`` setup at the
-slow corner). The constraints of release 1.1 itself were up to 1.92 ps kinder
-at the slow corner.
+tighter by more than 5 ps. In run full9 they were at most 0.00 ps kinder and
+at most 2.14 ps tighter, and on the layout of release 1.1 (run full7) at most
+0.00 ps kinder and 2.13 ps tighter. The constraints of release 1.1 itself were
+up to 1.92 ps kinder at the slow corner.
 
 The timing models have the following limits, which the top must allow for:
 
@@ -233,8 +236,8 @@ map and the counter read rules are in the fec_rx interface, sections 6 and 7.
 The port budgets by mode are listed below, as maximum external delays with a
 minimum of 0, each counted from the clock arrival at the reference register
 of section 2. The hand-off constraints carry the margins of section 2 on top
-of them (for example 400.2 and -0.2 ps for ``rx_*`` and 451.1 and -0.3 ps for
-``pcs_*`` in run full7's views).
+of them (for example 400.0 and -0.3 ps for ``rx_*`` and 450.8 and -1.0 ps for
+``pcs_*`` in run full9's views).
 
 ==================================  ============  ============  ============
 Ports                               func          capture       shift
@@ -266,9 +269,9 @@ both must be held at 0 (fec_rx interface, section 2).
 11 Timing margins
 =================
 
-The block closes setup with 41.1 ps of slack at the slow corner and hold with
+The block closes setup with 40.1 ps of slack at the slow corner and hold with
 14.0 ps at the fast corner, in every mode, with the clock uncertainty and 5%
-OCV of the specification.
+OCV of the specification (run full9; release 1.1: 41.1 and 14.0 ps).
 Hold paths inside a block timed flat with the top have read 4 to 6 ps worse
 than the block alone in this kit, so flat timing of the top should keep at
 least that much hold margin inside the block and treat a smaller figure as a
@@ -280,3 +283,32 @@ miss to be repaired at the top.
 The six banks have one typical timing view each, which serves every corner
 with a 10% derate on its delays. Their timing, their leakage and their share
 of the power are estimates, and so are the figures above that include them.
+
+13 Spare cells and metal changes
+================================
+
+From release 1.2 the block carries 42 clusters of spare cells, so that a late
+functional fix can be made in the metal layers alone. Each cluster holds six
+XNOR2, an XOR2, two NAND2, two NOR2, two NAND3, a NOR3, an AOI21, an OAI21,
+two AO22, an AOI22, two INV, a BUFx4f and an SDFHx1, all RVT, with a TIELO
+that ties every input and a TIEHI whose output is open. The clusters lie on
+a staggered lattice over the whole core, five rows of eight and nine, and
+every logic cell but one (bank 3's clock gate, 24.7 um away) lies within
+24 um of a spare of each kind (specification, section 12). Their instances
+are named ``spare_<cluster>_<kind>_<n>``, and the map of the clusters is the
+placement of these names in the abstract's database.
+
+The spares take 1,050 cells and 140.8 um2 and leak about 0.1 uW at TT. They
+add no arc to the timing models, since no spare output is connected. The
+abstract of release 1.2 equals that of release 1.1, and its timing models
+differ with the new placement and route.
+
+A metal-only change is asked for as an RTL change of the frozen release
+with its reason. It is made in the block's metal layers below M7 on the
+released database, by the procedure of the specification's section 12.4,
+and comes back with its own sign-off against the same limits, a frozen
+comparison that allows no added, moved or resized cell and no change on M7,
+and new views. The top's M7 tracks, pins and outline do not change, so the
+block's place and the top's wiring over it stay as they are; only the
+timing models and the netlist of the block are taken again.
+

@@ -745,7 +745,7 @@ INVx1          2      polarity
 BUFx4f         1      a patch output with many loads
 SDFHx1         1      one more register
 TIELOx1        1      ties every spare input of the cluster
-TIEHIx1        1      a constant 1 for a change, output open
+TIEHIx1        1      a constant 1, output open
 =============  =====  ==========================================
 
 There are 42 clusters, 966 spares (1.35% of the logic cells) and 84 tie cells,
@@ -874,9 +874,13 @@ made at bit 0 of the compares' inputs, where it is exact. The compares are fed
 a threshold T' with bit 0 set and reliabilities r' with bit 0 cleared when T
 is odd. For an even T, r < T' is r < T + 1, which is r <= T. For an odd T
 (63 included), T' = T and r' is even, so r' < T exactly when r <= T. The
-selected threshold's bit 0 and each lane's r' take four spares (an AOI22 and
-an AO22 for the select, a NOR2 for each lane) and a TIEHI, and ten existing
-pins move to them or to a constant. The next state of the active threshold
+selected threshold's bit 0 and each lane's r' take an AOI22 and an AO22 for
+the select and a NOR2 for each lane, and ten existing pins move to them or
+to a constant. A spare INVx1 makes ``sym_first`` from its register's own
+output, since the existing copy drives 33 loads and made the select 44 ps
+late, and the constant 1 comes from a spare INVx1 whose input stays on the
+tie net: sign-off counts a spare as an added cell once a pin of it is
+connected, and the TIEHI has none before the change. The next state of the active threshold
 register keeps its old function through the AO22. Equivalence against the
 synthesis of the patched RTL proves the change, and the patched bench tests
 it.
