@@ -295,8 +295,9 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
    * - P11. Lattice points on a bank move by up to 10 um plus the keep-out, which can exceed the
        edge allowance, and later legalizations could move spares after the check.
      - low
-     - A cluster moves to the nearest place where it fits on rows; two clusters sit in the
-       pin channels of symbol banks 1 and 3, since a 6 um margin to the banks (run full8) left
-       the channel logic 27 to 29 um from spares. The padding is set again before every
-       legalization, and the distance check runs on the final database too.
+     - A cluster moves to the nearest place where it fits on rows, with no margin to the
+       banks, since a 6 um margin (run full8) left the logic of a bank pin channel 27 to 29 um
+       from spares. The channel is too narrow for a cluster, and one cell stays 24.7 um away
+       (run full9, listed as open). The padding is set again before every legalization, and
+       the distance check runs on the final database too.
      - spare check on the placed and on the final database

@@ -723,9 +723,9 @@ cluster holds the XNOR2 of a whole 6-bit equality, since a compare is the most
 likely change and its bits should not come from two clusters.
 
 Each cluster therefore holds the 23 spares below, all RVT, with the two tie
-cells that tie their inputs. Gates are x1, the smallest that the flow may use, since a spare gate drives
-one or two short nets. The buffer is x4, so that a patch can drive the loads
-of an existing control net. RVT keeps the
+cells that tie their inputs. Gates are x1, the smallest that the flow may
+use, since a spare gate drives one or two short nets. The buffer is x4, so
+that a patch can drive the loads of an existing control net. RVT keeps the
 leakage of unused spares low and adds to the RVT share of section 11.5.
 
 =============  =====  ==========================================
@@ -763,21 +763,24 @@ core. The first, third and fifth rows hold eight clusters at x of 1/16, 3/16
 and so on up to 15/16 of the core width. The second and fourth rows hold nine,
 at x of 0, 1/8, and so on up to 1 of the width, the two end clusters 3 um
 inside the core. A lattice point where its cluster would not fit on rows
-moves to the nearest place where it fits. Two clusters fall in the pin
-channels west of symbol banks 1 and 3, where the bank clock gates and wrapper
-registers sit, and take three of the channel's 80 rows; a cluster kept out
-of these channels left their logic 28 um from the nearest spare. On this core
-(231.3 x 114.5 um) neighbouring clusters
-are 25.6 to 28.9 um apart. No point of the core is more than 16 um from a lattice
+moves to the nearest place where it fits. The pin channels west of symbol
+banks 1 and 3, where the bank clock gates and wrapper registers sit, are 9 um
+wide and hold about 5 um of rows between the keep-outs, too narrow for a
+cluster, so the two clusters of those lattice points sit just outside the
+channels, beside the banks' inner corners. The logic at the north end of the
+channel between banks 2 and 3 is then up to 24.7 um from some kinds, a miss
+that is listed with the release's open items. On this core (231.3 x 114.5 um)
+neighbouring clusters are 25.6 to 28.9 um apart. No point of the core is more than 16 um from a lattice
 point, except along the north and south edges, where the worst is 18.4 um.
 
 The cells of a cluster are laid in three rows around their lattice point, two
-sites apart, and legalized by the flow's detailed placement with one free site
-on each side of each spare, so that a later route can reach every pin. No logic cell may be
-more than 24 um, centre to centre, from a spare of each kind of the mix. This
-leaves 8 um over the lattice for the spread of a cluster and its
-legalization (6 um along the north and south edges). The floorplan check of the placed block measures this distance
-for every kind, and fails when one cluster is taken out.
+sites apart, and legalized by the flow's detailed placement with one free
+site on each side of each spare, so that a later route can reach every pin.
+No logic cell may be more than 24 um, centre to centre, from a spare of each
+kind of the mix. This leaves 8 um over the lattice for the spread of a
+cluster and its legalization (5.6 um along the north and south edges). The
+spare check of the placed and of the final block measures this distance for
+every kind, and fails when one cluster is taken out.
 
 A patch gate 24 um from the logic it joins has up to about 34 um of
 Manhattan wire on each side. At the signal wire's 0.032 kOhm and 0.173 fF a

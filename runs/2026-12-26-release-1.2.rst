@@ -114,8 +114,8 @@ Spare cells
 ===========
 
 In full9 the 42 clusters lie within 12.7 um of their lattice points (cluster
-41, moved below symbol banks 2 and 3 because it does not fit the 5 um pin
-channel between them), no spare abuts a neighbour in its row, and the
+41, moved below symbol banks 2 and 3 because it does not fit the pin channel
+between them, 9 um wide with about 5 um of rows), no spare abuts a neighbour in its row, and the
 spares' mix, ties, open outputs and dont_touch marks hold on the placed and
 on the final block. ``tests/check_spares.py`` gave, on the final block:
 

@@ -30,7 +30,7 @@ runs/2026-12-26-release-1.1.rst, runs/2026-12-26-release-1.2.rst).
 | Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.0 ps, every mode |
 | Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,526 placed (74,476 without spares) |
 | Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.44% of 72,909 logic cells |
-| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 24.72 um worst, one cell beyond (listed) |
+| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 24.68 um worst in the final block, one cell beyond (listed in signoff/pending) |
 | Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged | unchanged |
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% | SLVT 0.7%, RVT 94.8% (94.7% without spares) |
 | TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery | 0.277 mW before, 0.018 mW after recovery |
@@ -47,7 +47,8 @@ runs/2026-12-26-release-1.1.rst, runs/2026-12-26-release-1.2.rst).
 ## Status
 
 Release 1.0 and release 1.1 sign off. Release 1.2 is not signed off yet:
-its candidate passes every sign-off check, but no release run has been made.
+its candidate passes every check of sign-off and the project's checks but
+for one listed spare reach miss, and no release run has been made.
 
 Run full9 rebuilt the block from placement at 8 threads on the flow inputs
 of commit 830de5c (synthesis and floorplan of run full8, same inputs), and
