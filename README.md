@@ -58,8 +58,8 @@ are committed with the run record, and `signoff run --only rebuilt` then
 passed 7 of 7. runs/signoff.csv holds full9's figures, written by that run.
 The project checks of the same run are listed in the run record
 (runs/2026-12-26-release-1.2.rst). CI (`.ci/run` on a clean clone with an
-empty HOME) passed 12 steps in 36 minutes on commit d92a6f1; later commits
-change views, documents and run records only.
+empty HOME) passed 12 steps in 1,353 seconds on commit b2d0e53, which holds
+full9's views and records; later commits change documents only.
 
 Closed for release 1.2 (run full9):
 - Spare cells (specification, section 12): 42 clusters of 23 RVT spares with
