@@ -77,11 +77,16 @@ proc on_rows {spans y x0 x1} {
 }
 
 # ----------------------------------------------------------------------------
-# Cluster shape
+# Cluster shapes
 # ----------------------------------------------------------------------------
-# Cells go into three rows by width, widest first. Each is one site of
-# padding from its neighbours on either side, so neighbouring spares sit two
-# sites apart.
+# Cells go into rows by width, widest first. Each is one site of padding from
+# its neighbours on either side, so neighbouring spares sit two sites apart.
+# The usual shape has three rows; a narrow one of six rows is tried beside it
+# at each step of the search below, so that a cluster whose lattice point
+# falls on a bank can stand in a bank pin channel (9 um wide, about 5 um of
+# rows), which the three-row shape does not fit. The nearest place where
+# either shape fits is taken, the three-row shape first at equal distance, so
+# a point on open rows keeps the three-row shape.
 set cells {}
 foreach {kind base count} $spare_mix {
     set master [$db findMaster ${base}$spare_flavour]
@@ -93,19 +98,33 @@ foreach {kind base count} $spare_mix {
         }
     }
 }
-set layout {{} {} {}}
-set widths {0 0 0}
-foreach cell [lsort -integer -decreasing -index 2 $cells] {
-    set shortest [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
-    lset layout $shortest [concat [lindex $layout $shortest] [list $cell]]
-    lset widths $shortest [expr {[lindex $widths $shortest] + [lindex $cell 2] + 2 * $site_w}]
+proc cluster_shape {cells rows site_w} {
+    set layout {}
+    set widths {}
+    for {set r 0} {$r < $rows} {incr r} {
+        lappend layout {}
+        lappend widths 0
+    }
+    foreach cell [lsort -integer -decreasing -index 2 $cells] {
+        set shortest [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+        lset layout $shortest [concat [lindex $layout $shortest] [list $cell]]
+        lset widths $shortest [expr {[lindex $widths $shortest] + [lindex $cell 2] + 2 * $site_w}]
+    }
+    return [list $layout $widths]
+}
+set shapes {}
+foreach rows {3 6} {
+    lappend shapes [concat $rows [cluster_shape $cells $rows $site_w]]
 }
 
-# A lattice point lies in the middle row of its cluster, centred on it.
+# A lattice point lies in row (rows - 1) / 2 of its cluster, counted from the
+# bottom, each row centred on it.
 proc cluster_fits {spans widths middle row_h x} {
-    for {set r 0} {$r < 3} {incr r} {
+    set rows [llength $widths]
+    set below [expr {($rows - 1) / 2}]
+    for {set r 0} {$r < $rows} {incr r} {
         set start [expr {$x - [lindex $widths $r] / 2}]
-        if {![on_rows $spans [expr {$middle + ($r - 1) * $row_h}] $start [expr {$start + [lindex $widths $r]}]]} {
+        if {![on_rows $spans [expr {$middle + ($r - $below) * $row_h}] $start [expr {$start + [lindex $widths $r]}]]} {
             return 0
         }
     }
@@ -156,6 +175,8 @@ set search_steps [lsort -real -index 0 $search_steps]
 # Clusters
 # ----------------------------------------------------------------------------
 set moved      0
+set narrow     0
+set narrow_names {}
 set worst_move 0.0
 set touched    {}
 set tie_nets   {}
@@ -167,8 +188,14 @@ for {set c 0} {$c < [llength $lattice]} {incr c} {
         set x [expr {$lattice_x + $dx}]
         set y [expr {$lattice_y + $dy}]
         set middle [expr {$core_y0 + (($y - $core_y0) / $row_h) * $row_h}]
-        if {[cluster_fits $row_spans $widths $middle $row_h $x]} {
-            set found 1
+        foreach shape $shapes {
+            lassign $shape rows layout widths
+            if {[cluster_fits $row_spans $widths $middle $row_h $x]} {
+                set found 1
+                break
+            }
+        }
+        if {$found} {
             break
         }
     }
@@ -185,8 +212,13 @@ for {set c 0} {$c < [llength $lattice]} {incr c} {
 
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set spares  {}
-    for {set r 0} {$r < 3} {incr r} {
-        set row_y [expr {$middle + ($r - 1) * $row_h}]
+    if {$rows != 3} {
+        incr narrow
+        lappend narrow_names $prefix
+    }
+    set below [expr {($rows - 1) / 2}]
+    for {set r 0} {$r < $rows} {incr r} {
+        set row_y [expr {$middle + ($r - $below) * $row_h}]
         set place_x [expr {$x - [lindex $widths $r] / 2 + $site_w}]
         set place_x [expr {$core_x0 + (($place_x - $core_x0) / $site_w) * $site_w}]
         foreach cell [lindex $layout $r] {
@@ -224,5 +256,5 @@ global_connect
 set_dont_touch [get_cells $touched]
 set_dont_touch [get_nets $tie_nets]
 
-utl::info FLW 953 [format "spare_cells: %d clusters of %d cells, %d moved off banks or edges, by %.2f um at most" \
-    [llength $lattice] [llength $cells] $moved $worst_move]
+utl::info FLW 953 [format "spare_cells: %d clusters of %d cells, %d moved off banks or edges, by %.2f um at most, %d in the narrow shape (%s)" \
+    [llength $lattice] [llength $cells] $moved $worst_move $narrow [join $narrow_names {, }]]
