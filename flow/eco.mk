@@ -29,7 +29,7 @@ ECO_VIEWS          = $(FLOW_WORK)/views_eco
 ECO_PYTHON         = $(ECO_OPENROAD) -python -no_splash -exit
 ECO_SCRIPTS        = flow/eco_candidate.tcl flow/eco/cell_functions.py flow/eco/netlist.py \
                      flow/eco/find_candidate.py flow/eco/spares.py flow/eco/check_edit.py \
-                     flow/eco/held_route.py flow/eco/route_held.tcl
+                     flow/eco/held_route.py flow/eco/route_held.tcl flow/eco/check_spliced.tcl
 
 ECO_SYNTH_FILES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 
@@ -65,8 +65,10 @@ $(ECO_STAMPS)/eco.stamp: FORCE
 # Steps: find the compare and pick the spares; edit; check the edited logic
 # by simulation; hold every other net as special wires and route the touched
 # nets alone (releasing held nets that block a pin); splice their wires into
-# the edited database and compare it with the start shape by shape. Each step
-# fails the target on its own.
+# the edited database and check it with the router's rules, since the router
+# checks no corner spacing against special wires (a marker found there gets a
+# keep-out in the next routing session); compare the result with the start
+# shape by shape. Each step fails the target on its own.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.stamp
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_start.odb
@@ -84,7 +86,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.stamp
 	    > $(ECO_LOGS)/7_3_eco_check.log 2>&1 || { tail -20 $(ECO_LOGS)/7_3_eco_check.log; exit 1; }
 	$(ECO_PYTHON) $(FLOW_ROOT)/flow/eco/held_route.py route --edited $(ECO_RESULTS)/7_2_edited.odb \
 	    --nets $(ECO_RESULTS)/eco_touched_nets.txt --output $@.new --routed-nets $(ECO_RESULTS)/eco_routed_nets.txt \
-	    --drc-report $(ECO_REPORTS)/7_eco_route_drc.rpt --script $(FLOW_ROOT)/flow/eco/route_held.tcl \
+	    --drc-report $(ECO_REPORTS)/7_eco_route_drc.rpt --script $(FLOW_ROOT)/flow/eco/route_held.tcl --check-script $(FLOW_ROOT)/flow/eco/check_spliced.tcl \
+	    --start $(ECO_RESULTS)/6_start.odb \
 	    --log $(ECO_LOGS)/7_5_eco_route.log --top-layer $(ECO_TOP_LAYER) --threads $(ECO_THREADS) \
 	    > $(ECO_LOGS)/7_4_eco_hold_route.log 2>&1 || { tail -20 $(ECO_LOGS)/7_4_eco_hold_route.log; exit 1; }
 	$(ECO_PYTHON) $(FLOW_ROOT)/flow/eco/held_route.py compare --before $(ECO_RESULTS)/6_start.odb \

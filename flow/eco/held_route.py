@@ -307,11 +307,12 @@ def compare(before_block, after_block, expected):
 
 
 # ----------------------------------------------------------------------------
-# Route: hold, route in a session of its own, release blocking nets, splice
+# Route: hold, route in a session of its own, release blocking nets, splice,
+# check the spliced wires, keep the route off what the check found
 # ----------------------------------------------------------------------------
 # A held wire can cover the only access to a pin that the patch uses. The
 # nets that the router names in its markers are then taken off too and the
-# route runs again, at most three times.
+# route runs again.
 def markers(path):
     nets = set()
     count = 0
@@ -324,37 +325,158 @@ def markers(path):
     return count, nets
 
 
+# Markers of a router report as (type, nets, layer, box in database units).
+# A line that the pattern does not read stops the route.
+def marker_list(path, dbu):
+    result = []
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("violation type:"):
+                current = {"type": text.split(":", 1)[1].strip(), "nets": [], "layer": None, "box": None}
+                result.append(current)
+            elif text.startswith("srcs:") and current is not None:
+                current["nets"] = re.findall(r"net:(\S+)", text)
+            elif text.startswith("bbox") and current is not None:
+                found = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+                if found is None:
+                    raise RuntimeError("%s: unread marker line: %s" % (path, text))
+                current["box"] = tuple(int(round(float(value) * dbu)) for value in found.groups()[:4])
+                current["layer"] = found.group(5)
+            else:
+                raise RuntimeError("%s: unread marker line: %s" % (path, text))
+    for marker in result:
+        if marker["box"] is None:
+            raise RuntimeError("%s: a %s marker has no box" % (path, marker["type"]))
+    return result
+
+
+def routed_box(block, names, margin):
+    boxes = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        for shape in shapes(net.getWire()):
+            if shape[0] == "box":
+                boxes.append(shape[2:])
+            else:
+                boxes.append((shape[2], shape[3], shape[2], shape[3]))
+    if not boxes:
+        raise RuntimeError("no routed wire to check")
+    return (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+            max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
+
+
+# The router keeps its spacing from an obstruction, so a box over a marker
+# that the check found moves the routed wire away from the held one there.
+# The obstruction exists only in the routing session's database.
+KEEP_OUT_MARGIN_UM = 0.02
+
+
+def keep_out(block, boxes):
+    tech = block.getDataBase().getTech()
+    for layer, box in boxes:
+        found = tech.findLayer(layer)
+        if found is None:
+            raise RuntimeError("keep-out on unknown layer %s" % layer)
+        odb.dbObstruction_create(block, found, *box)
+
+
 def route(args):
     names = net_names(args.nets)
     work = os.path.dirname(os.path.abspath(args.output))
     held_path = os.path.join(work, "7_4_held.odb")
     routed_path = os.path.join(work, "7_5_routed.odb")
-    for attempt in range(1, 5):
+    spliced_path = os.path.join(work, "7_6_spliced.odb")
+    keep_outs = []
+    for attempt in range(1, args.attempts + 1):
         db, block = read(args.edited)
+        dbu = block.getDbUnitsPerMicron()
         for name in names:
             net = block.findNet(name)
             if net is not None and net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
         hold(block, set(names))
+        keep_out(block, keep_outs)
         odb.write_db(db, held_path)
         environment = dict(os.environ, ECO_HELD_ODB=held_path, ECO_ROUTED_ODB=routed_path,
                            ECO_DRC_REPORT=args.drc_report, ECO_TOP_LAYER=args.top_layer,
                            ECO_ROUTE_ITERATIONS=str(args.iterations))
         with open(args.log, "a") as log:
-            log.write("held_route: attempt %d, %d nets\n" % (attempt, len(names)))
+            log.write("held_route: attempt %d, %d nets, %d keep-out boxes\n" % (attempt, len(names), len(keep_outs)))
             log.flush()
             subprocess.run(args.router + ["-threads", str(args.threads), args.script], env=environment,
                            stdout=log, stderr=subprocess.STDOUT, check=True)
         count, nets = markers(args.drc_report)
         blocking = sorted(name for name in nets if name not in names and block.findNet(name) is not None
                           and block.findNet(name).getSigType() not in ("POWER", "GROUND"))
-        print("held_route: attempt %d routed %d nets, %d markers" % (attempt, len(names), count))
-        if count == 0:
+        print("held_route: attempt %d routed %d nets, %d router markers" % (attempt, len(names), count))
+        if count > 0:
+            if not blocking or attempt == args.attempts:
+                raise RuntimeError("%d routing markers left, see %s" % (count, args.drc_report))
+            print("held_route: %d held nets in the markers are routed again: %s" % (len(blocking), " ".join(blocking)))
+            names = names + blocking
+            continue
+
+        # The router saw no marker against the special wires; the spliced
+        # database, with regular wires only, is checked as sign-off does.
+        db, block = read(args.edited)
+        routed_db, routed_block = read(routed_path)
+        copied = splice(routed_block, block, names)
+        odb.write_db(db, spliced_path)
+        # The check of a database in the flow's state also reports markers
+        # that the sign-off routing check does not (27 in the box of the
+        # change on run full9's final block, on wires that no step here
+        # touched), so the start is checked in the same box and only the
+        # markers that it lacks count.
+        box = routed_box(block, names, int(round(args.check_margin * dbu)))
+        reports = {}
+        for label, path in (("spliced", spliced_path), ("start", args.start)):
+            reports[label] = os.path.splitext(args.drc_report)[0] + "_%s.rpt" % label
+            if os.path.exists(reports[label]):
+                os.remove(reports[label])
+            environment = dict(os.environ, ECO_CHECK_ODB=path, ECO_CHECK_REPORT=reports[label],
+                               ECO_CHECK_BOX=" ".join(str(value) for value in box))
+            with open(args.log, "a") as log:
+                log.write("held_route: attempt %d, check of the %s wires\n" % (attempt, label))
+                log.flush()
+                subprocess.run(args.router + ["-threads", str(args.threads), args.check_script], env=environment,
+                               stdout=log, stderr=subprocess.STDOUT, check=True)
+            if not os.path.isfile(reports[label]):
+                raise RuntimeError("the check of the %s wires wrote no report %s" % (label, reports[label]))
+
+        def key(marker):
+            return (marker["type"], tuple(sorted(marker["nets"])), marker["layer"], marker["box"])
+        before = {key(marker) for marker in marker_list(reports["start"], dbu)}
+        after = marker_list(reports["spliced"], dbu)
+        found = [marker for marker in after if key(marker) not in before]
+        print("held_route: attempt %d, wires checked in (%s) um: %d markers at the start, %d after, %d new" % (
+            attempt, ", ".join("%.2f" % (value / dbu) for value in box), len(before), len(after), len(found)))
+        if not found:
             break
-        if not blocking or attempt == 4:
-            raise RuntimeError("%d routing markers left, see %s" % (count, args.drc_report))
-        print("held_route: %d held nets in the markers are routed again: %s" % (len(blocking), " ".join(blocking)))
-        names = names + blocking
+        if attempt == args.attempts:
+            raise RuntimeError("%d new markers in the spliced wires, see %s" % (len(found), reports["spliced"]))
+        margin = int(round(KEEP_OUT_MARGIN_UM * dbu))
+        for marker in found:
+            print("held_route:   %s on %s between %s" % (marker["type"], marker["layer"], " and ".join(marker["nets"])))
+            if not any(name in names for name in marker["nets"]):
+                raise RuntimeError("a new marker between held nets alone: %s" % " and ".join(marker["nets"]))
+            x1, y1, x2, y2 = marker["box"]
+            entry = (marker["layer"], (x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+            if entry in keep_outs:
+                # A keep-out that the route did not respect: the held nets
+                # of the marker are routed again with the changed ones.
+                released = [name for name in marker["nets"] if name not in names]
+                print("held_route:   marker again under its keep-out; routed again: %s" % " ".join(released))
+                names = names + released
+            else:
+                keep_outs.append(entry)
+    else:
+        raise RuntimeError("no clean route in %d attempts" % args.attempts)
 
     db, block = read(args.edited)
     routed_db, routed_block = read(routed_path)
@@ -362,7 +484,7 @@ def route(args):
     odb.write_db(db, args.output)
     with open(args.routed_nets, "w") as handle:
         handle.write("\n".join(names) + "\n")
-    print("held_route: wires of %d nets spliced" % copied)
+    print("held_route: wires of %d nets spliced, %d keep-out boxes used" % (copied, len(keep_outs)))
 
 
 def main():
@@ -379,6 +501,10 @@ def main():
     step.add_argument("--top-layer", default="M6")
     step.add_argument("--threads", type=int, default=4)
     step.add_argument("--iterations", type=int, default=8)
+    step.add_argument("--attempts", type=int, default=6)
+    step.add_argument("--check-script", required=True)
+    step.add_argument("--start", required=True, help="database before the change, checked in the same box")
+    step.add_argument("--check-margin", type=float, default=2.0, help="um around the routed nets")
     step.add_argument("--router", nargs="+", default=["openroad", "-no_splash", "-exit"])
     step = sub.add_parser("hold")
     step.add_argument("--input", required=True)
