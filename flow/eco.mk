@@ -33,7 +33,7 @@ ECO_SCRIPTS        = flow/eco_candidate.tcl flow/eco/cell_functions.py flow/eco/
 
 ECO_SYNTH_FILES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 
-.PHONY: eco-synth eco eco-views
+.PHONY: eco-synth eco eco-views eco-paths
 
 eco-synth: $(ECO_SYNTH_RESULTS)/1_synth.odb
 eco:       $(ECO_GDS)
@@ -100,3 +100,28 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.stamp
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-gds
+
+# ----------------------------------------------------------------------------
+# Slack of the changed paths, before and after, one corner a session
+# ----------------------------------------------------------------------------
+# The endpoints come from the fan-out of the routed nets in the changed
+# block; the start is judged on the same endpoints with its own views.
+ECO_PATHS_CORNERS ?= slow typical fast
+ECO_PATHS_ENV      = PROJECT_ROOT=$(FLOW_ROOT) ECO_SDC=$(FLOW_ROOT)/constraints/fec_rx_func.sdc
+
+eco-paths:
+	@test -f $(ECO_VIEWS)/fec_rx_slow.spef || { echo "eco-paths: run make eco-views first"; exit 1; }
+	@test -f $(FLOW_WORK)/views/fec_rx_slow.spef || { echo "eco-paths: run make views first"; exit 1; }
+	@set -e; for corner in $(ECO_PATHS_CORNERS); do \
+	    $(ECO_PATHS_ENV) VIEWS_CORNERS=$$corner VIEWS_DIR=$(ECO_VIEWS) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	        VIEWS_SPEF=$(ECO_VIEWS)/fec_rx_slow.spef ECO_NETS=$(ECO_RESULTS)/eco_routed_nets.txt \
+	        ECO_ENDPOINTS=$(ECO_REPORTS)/eco_endpoints.txt ECO_PATHS_REPORT=$(ECO_REPORTS)/eco_paths_after_$$corner.txt \
+	        $(VIEWS_OPENROAD) $(FLOW_ROOT)/flow/eco/changed_paths.tcl > $(ECO_LOGS)/8_paths_after_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/8_paths_after_$$corner.log; exit 1; }; \
+	    $(ECO_PATHS_ENV) VIEWS_CORNERS=$$corner VIEWS_DIR=$(FLOW_WORK)/views VIEWS_ODB=$(ECO_START)/6_final.odb \
+	        VIEWS_SPEF=$(FLOW_WORK)/views/fec_rx_slow.spef ECO_NETS= \
+	        ECO_ENDPOINTS=$(ECO_REPORTS)/eco_endpoints.txt ECO_PATHS_REPORT=$(ECO_REPORTS)/eco_paths_before_$$corner.txt \
+	        $(VIEWS_OPENROAD) $(FLOW_ROOT)/flow/eco/changed_paths.tcl > $(ECO_LOGS)/8_paths_before_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/8_paths_before_$$corner.log; exit 1; }; \
+	    grep -h '^changed_paths' $(ECO_LOGS)/8_paths_before_$$corner.log $(ECO_LOGS)/8_paths_after_$$corner.log; \
+	done
