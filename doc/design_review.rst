@@ -297,7 +297,8 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
      - low
      - A cluster moves to the nearest place where it fits on rows, with no margin to the
        banks, since a 6 um margin (run full8) left the logic of a bank pin channel 27 to 29 um
-       from spares. The channel is too narrow for a cluster, and one cell stays 24.7 um away
-       (run full9, listed as open). The padding is set again before every legalization, and
-       the distance check runs on the final database too.
+       from spares. The channel is too narrow for the three-row cluster, and one cell stayed
+       24.7 um away (run full9), so a cluster may take a narrow six-row shape where that is
+       nearer (run full10). The padding is set again before every legalization, and the
+       distance check runs on the final database too.
      - spare check on the placed and on the final database

@@ -11,11 +11,11 @@ inside. It takes six equalized samples a cycle from the DSP on its west edge,
 sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
-views committed in views/ are those of run full9, the candidate of release
+views committed in views/ are those of run full10, the layout of release
 1.2, which adds spare cells (section 13) to release 1.1. The margins of
-section 11 and the clock test enable of section 10 are full9's; the other
+section 11 and the clock test enable of section 10 are full10's; the other
 figures below come from sign-off run full7, the layout of release 1.1, and
-were not measured again for full9 unless stated. The figures of release 1.0
+were not measured again for full10 unless stated. The figures of release 1.0
 (run full5) are in its run record.
 
 2 Views
@@ -108,8 +108,9 @@ last check times each mode and corner twice, with the hand-off constraints and
 with the project's constraints counted from the register that sign-off
 recorded, and compares the setup and hold slack at every port. It fails where
 the hand-off constraints are kinder than sign-off by more than 0.5 ps, or
-tighter by more than 5 ps. In run full9 they were at most 0.00 ps kinder and
-at most 2.14 ps tighter, and on the layout of release 1.1 (run full7) at most
+tighter by more than 5 ps. In run full10 they were at most 0.00 ps kinder
+and at most 1.91 ps tighter (full9: 0.00 and 2.14 ps), and on the layout of
+release 1.1 (run full7) at most
 0.00 ps kinder and 2.13 ps tighter. The constraints of release 1.1 itself were
 up to 1.92 ps kinder at the slow corner.
 
@@ -236,8 +237,8 @@ map and the counter read rules are in the fec_rx interface, sections 6 and 7.
 The port budgets by mode are listed below, as maximum external delays with a
 minimum of 0, each counted from the clock arrival at the reference register
 of section 2. The hand-off constraints carry the margins of section 2 on top
-of them (for example 400.0 and -0.3 ps for ``rx_*`` and 450.8 and -1.0 ps for
-``pcs_*`` in run full9's views).
+of them (for example 400.0 and -0.2 ps for ``rx_*`` and 450.4 and -1.1 ps for
+``pcs_*`` in run full10's views).
 
 ==================================  ============  ============  ============
 Ports                               func          capture       shift
@@ -269,9 +270,9 @@ both must be held at 0 (fec_rx interface, section 2).
 11 Timing margins
 =================
 
-The block closes setup with 40.1 ps of slack at the slow corner and hold with
-14.0 ps at the fast corner, in every mode, with the clock uncertainty and 5%
-OCV of the specification (run full9; release 1.1: 41.1 and 14.0 ps).
+The block closes setup with 40.3 ps of slack at the slow corner and hold with
+14.1 ps at the fast corner, in every mode, with the clock uncertainty and 5%
+OCV of the specification (run full10; release 1.1: 41.1 and 14.0 ps).
 Hold paths inside a block timed flat with the top have read 4 to 6 ps worse
 than the block alone in this kit, so flat timing of the top should keep at
 least that much hold margin inside the block and treat a smaller figure as a
@@ -293,8 +294,9 @@ XNOR2, an XOR2, two NAND2, two NOR2, two NAND3, a NOR3, an AOI21, an OAI21,
 two AO22, an AOI22, two INV, a BUFx4f and an SDFHx1, all RVT, with a TIELO
 that ties every input and a TIEHI whose output is open. The clusters lie on
 a staggered lattice over the whole core, five rows of eight and nine, and
-every logic cell but one (bank 3's clock gate, 24.7 um away) lies within
-24 um of a spare of each kind (specification, section 12). Their instances
+every logic cell lies within 24 um of a spare of each kind (19.0 um at
+worst in run full10; specification, section 12). Five clusters, beside or
+between the banks, have six rows rather than three. Their instances
 are named ``spare_<cluster>_<kind>_<n>``, and the map of the clusters is the
 placement of these names in the abstract's database.
 

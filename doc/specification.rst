@@ -765,16 +765,22 @@ at x of 0, 1/8, and so on up to 1 of the width, the two end clusters 3 um
 inside the core. A lattice point where its cluster would not fit on rows
 moves to the nearest place where it fits. The pin channels west of symbol
 banks 1 and 3, where the bank clock gates and wrapper registers sit, are 9 um
-wide and hold about 5 um of rows between the keep-outs, too narrow for a
-cluster, so the two clusters of those lattice points sit just outside the
-channels, beside the banks' inner corners. The logic at the north end of the
-channel between banks 2 and 3 is then up to 24.7 um from some kinds, a miss
-that is listed with the release's open items. On this core (231.3 x 114.5 um)
+wide and hold about 5 um of rows between the keep-outs, too narrow for the
+usual cluster of three rows (about 6 um wide). A cluster may therefore also
+take a narrow shape of six rows (about 3 um wide), tried beside the usual one
+at each step of the search; the nearest place where either fits is taken, the
+usual shape first at equal distance. The lattice points on symbol banks 1 and
+3 and on the erasure list banks then find room in the channels or beside the
+banks with the narrow shape (five clusters on the block of release 1.2).
+With the usual shape alone, the two clusters of the symbol banks sat beside
+the banks' inner corners, and the logic at the north end of the channel
+between banks 2 and 3 was up to 24.7 um from some kinds (run full9). On this core (231.3 x 114.5 um)
 neighbouring clusters are 25.6 to 28.9 um apart. No point of the core is more than 16 um from a lattice
 point, except along the north and south edges, where the worst is 18.4 um.
 
-The cells of a cluster are laid in three rows around their lattice point, two
-sites apart, and legalized by the flow's detailed placement with one free
+The cells of a cluster are laid in three rows (six in the narrow shape),
+widest first into the shortest row, around their lattice point, two sites
+apart, and legalized by the flow's detailed placement with one free
 site on each side of each spare, so that a later route can reach every pin.
 No logic cell may be more than 24 um, centre to centre, from a spare of each
 kind of the mix. This leaves 8 um over the lattice for the spread of a

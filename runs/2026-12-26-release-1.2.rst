@@ -1,5 +1,5 @@
 ===========================================================================
-Run record: release 1.2, spare cells, runs full8 and full9
+Run record: release 1.2, spare cells, runs full8, full9 and full10
 ===========================================================================
 
 Changes
@@ -46,6 +46,10 @@ of the ECO's development.
 
 Run full9 rebuilt the block from placement (synthesis and floorplan as in
 full8) with the margin removed and the repaired slew repair.
+
+Run full10 rebuilt the block from the floorplan (synthesis of full9, same
+inputs) with the flow inputs of commit 9957ddf, in which a spare cluster may
+take a narrow six-row shape (below). It is the layout of release 1.2.
 
 Slew repair route (DRT-1231)
 ============================
@@ -113,45 +117,56 @@ that the repair reported.
 Spare cells
 ===========
 
-In full9 the 42 clusters lie within 12.7 um of their lattice points (cluster
+In full9 the 42 clusters lay within 12.7 um of their lattice points (cluster
 41, moved below symbol banks 2 and 3 because it does not fit the pin channel
-between them, 9 um wide with about 5 um of rows), no spare abuts a neighbour in its row, and the
-spares' mix, ties, open outputs and dont_touch marks hold on the placed and
-on the final block. ``tests/check_spares.py`` gave, on the final block:
+between them, 9 um wide with about 5 um of rows), and one logic cell, bank
+3's clock gate at the head of that channel on the north edge, was 24.2 to
+24.7 um from 8 of the 13 kinds, against the plan's 24 um::
 
-::
-
-    PASS  xnor2  within 24 um of every logic cell: worst 23.31 um, u_symbol_buffer/g_bank\[3\].u_clock_gate/u_icg ...
     FAIL  aoi22  within 24 um of every logic cell: worst 24.68 um, u_symbol_buffer/g_bank\[3\].u_clock_gate/u_icg at (212.8, 115.7) to cluster 41 at (220.3, 92.2),
-    OPEN  8 reach misses listed in signoff/pending under spare_reach
 
-One logic cell, bank 3's clock gate at the head of that channel on the north
-edge, is 24.2 to 24.7 um from 8 of the 13 kinds, against the plan's 24 um.
-The first placement (full8) kept every cluster 6 um from the banks and left
-33 cells of that channel 27.3 to 28.6 um away; without the margin, the
+The first placement (full8) had kept every cluster 6 um from the banks and
+left 33 cells of that channel 27.3 to 28.6 um away; without the margin, the
 cluster of release 1.2's mix (six XNOR2 and a BUFx4f, 12.4 um of cells in
-three rows) is too wide for the channel. The miss is listed in
-signoff/pending. A narrower cluster shape where a channel is the nearest
-place was not tried. In CI the self-test took out cluster 41, which left
-a logic cell 31.5 um from a spare flop, and the check failed, as it must.
+three rows, about 6 um wide) is too wide for the channel. The third attempt
+(commit 9957ddf) lets a cluster take a narrow shape of six rows, about 3 um
+wide, tried beside the three-row shape at each step of the search for room;
+the nearest place where either fits is taken. Re-legalized on full9's global
+placement, every kind was within 18.7 um. In full10, five clusters took the
+narrow shape (02 and 06 by the erasure list banks, 07, 40 and 41 by the
+symbol banks), the worst move from a lattice point was 5.8 um (cluster 07),
+no spare abuts a neighbour in its row, and the spares' mix, ties, open
+outputs and dont_touch marks hold on the placed and on the final block.
+``tests/check_spares.py`` gave, on the final block::
+
+    PASS  oai21  within 24 um of every logic cell: worst 19.01 um, u_key_equation_solver/_36669_ at (148.1, 2.3) to cluster 05 at (163.4, 13.6)
+    INFO  1050 spare cells in 42 clusters, 140.8 um2: 1.33 % of the standard-cell area (10607.5 um2), 1.41 % of the 74516 logic cells
+    spare checks passed
+
+The worst kind is now 19.0 um from a cell on the south edge, and the bank
+pin channels are within 19 um of every kind. The spare_reach row of
+signoff/pending is removed. In CI the self-test takes out the costliest
+cluster, which leaves a logic cell beyond 24 um of a spare flop, and the
+check fails, as it must.
 
 The spares' figures are listed below (sign-off's report.json and the Vt
-record of the run).
+record of run full10).
 
 =====================================  ==============  ==============
 Figure                                 With spares     Without spares
 =====================================  ==============  ==============
-Placed cells                           75,526          74,476
-Standard-cell area                     10,511 um2      10,371 um2
-SLVT / LVT / RVT before recovery       31.7 / 20.2 / 48.1 %   32.2 / 20.5 / 47.4 %
-SLVT / LVT / RVT after recovery        0.7 / 4.6 / 94.8 %     0.7 / 4.6 / 94.7 %
+Placed cells                           75,564          74,514
+Standard-cell area                     10,517 um2      10,376 um2
+SLVT / LVT / RVT before recovery       31.7 / 20.2 / 48.1 %   32.1 / 20.5 / 47.4 %
+SLVT / LVT / RVT after recovery        0.8 / 4.4 / 94.8 %     0.8 / 4.5 / 94.7 %
 =====================================  ==============  ==============
 
 Result
 ======
 
 Run full9 ran ``make signoff SIGNOFF_FLAGS=--record`` on the block of the
-flow inputs of commit 830de5c. Sign-off said::
+flow inputs of commit 830de5c, and run full10 on those of commit 9957ddf.
+Sign-off said, for full10::
 
     FAIL  rebuilt      1 of 7 items passed, 0 s
     SIGNOFF FAIL fec_rx (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
@@ -159,42 +174,46 @@ flow inputs of commit 830de5c. Sign-off said::
 Every other check passed, among them routing (0 router markers), DRC, LVS,
 slack in every mode and corner, clocks, electrical, constrained, structure
 (spares and tie cells need no entry), power, IR, equivalence, rtl, gatesim,
-bench, coverage and mutants. ``rebuilt`` failed because full9's views were
+bench, coverage and mutants. ``rebuilt`` failed because the run's views were
 not yet committed; with them committed, ``signoff run --only rebuilt``
-passed 7 of 7 (the abstract is unchanged, the six timing models differ).
-``record`` wrote full9's figures to runs/signoff.csv.
+passed 7 of 7 (the abstract is unchanged, the six timing models differ),
+for full9 and for full10. ``record`` wrote each run's figures to
+runs/signoff.csv; the file holds full10's.
 
-=====================================  ==============  ==============  ==================
-Figure                                 full7 (1.1)     full9           Target of 1.2
-=====================================  ==============  ==============  ==================
-Setup, worst mode and corner           +41.1 ps        +40.1 ps        at least +30.6 ps
-Hold, FF, every mode                   +14.0 ps        +14.0 ps        at least 0
-Hold buffers inserted (tree, route)    449, 24         427, 3          at most 500
-Power, sustained workload, TT          31.83 mW        31.78 mW        at most 32.5 mW
-Clock tree power                       \-              4.04 mW
-Standard-cell area                     10,377 um2      10,511 um2
-Synthesized cells                      77,055          77,089
-Placed cells                           74,513          75,526
-Wire length                            417,472 um      413,992 um
-Register clock slew, TT                26.5 ps         17.8 ps         at most 60 ps
-Static IR drop                         0.54%           0.54%           at most 2%
-TT cell leakage, before / after        0.277 / 0.019   0.277 / 0.018   recorded
-Slew repair route                      stopped, retry  first attempt   first attempt, clean
-=====================================  ==============  ==============  ==================
+=====================================  ==============  ==============  ==============  ==================
+Figure                                 full7 (1.1)     full9           full10 (1.2)    Target of 1.2
+=====================================  ==============  ==============  ==============  ==================
+Setup, worst mode and corner           +41.1 ps        +40.1 ps        +40.3 ps        at least +30.6 ps
+Hold, FF, every mode                   +14.0 ps        +14.0 ps        +14.1 ps        at least 0
+Hold buffers inserted (tree, route)    449, 24         427, 3          431, 27         at most 500
+Power, sustained workload, TT          31.83 mW        31.78 mW        31.81 mW        at most 32.5 mW
+Standard-cell area                     10,377 um2      10,511 um2      10,517 um2
+Synthesized cells                      77,055          77,089          77,089
+Placed cells                           74,513          75,526          75,564
+Wire length                            417,472 um      413,992 um      413,764 um
+Register clock slew, TT                26.5 ps         17.8 ps         21.9 ps         at most 60 ps
+Static IR drop                         0.54%           0.54%           0.54%           at most 2%
+TT cell leakage, before / after        0.277 / 0.019   0.277 / 0.018   0.277 / 0.019   recorded
+Spare reach, worst kind                \-              24.68 um        19.01 um        at most 24 um
+Slew repair route                      stopped, retry  first attempt   first attempt   first attempt, clean
+=====================================  ==============  ==============  ==============  ==================
 
-The slew repair split five data nets and swapped no clock driver. Its route
-took off 10 changed and 121 edge nets and ran once, at 578, 74, 61 and 0
-markers over four iterations (22 min 47 s, 28.9 GB peak), and its own
-report was empty. The clock tree record at the slow corner gives the free
-branch 296.1 to 330.5 ps (mean 308.7), the gated units within 300.9 to
-317.2 ps and the banks 283.8 to 318.1 ps, so one bank is still clocked after
-the registers' mean rather than 35 ps ahead.
+In full10 the slew repair split two data nets and swapped no clock driver.
+Its route took off 4 changed and 125 edge nets and ran once, at 500, 68, 67
+and 0 markers over four iterations (19 min 1 s, 28.8 GB peak), and its own
+report was empty (full9: 578, 74, 61, 0). The clock tree record at the
+slow corner gives the free branch 294.4 to 332.5 ps (mean 306.0), the gated
+units within 291.8 to 315.6 ps and the banks 281.4 to 320.4 ps, so the bank
+clock spread stays as in full9 (283.8 to 318.1 ps).
 
-The project checks of the same run passed: Vt mix with and without spares,
-port register skew and insertion, reserved M7 tracks, scan shift (27 of 27,
-42 spare flops left out of the chains, every clock gate's SE from
-``scan_en`` AND ``scan_mode``), four-state, and the view checks
-(the hand-off constraints at most 0.00 ps kinder and 2.14 ps tighter than sign-off at any port). The spare check passed but for the listed reach miss.
+The project checks of full10 passed: Vt mix with and without spares, port
+register skew and insertion, reserved M7 tracks, spares (every kind within
+reach), scan shift (27 of 27, 42 spare flops left out of the chains, every
+clock gate's SE from ``scan_en`` AND ``scan_mode``), four-state, and the
+view checks (the hand-off constraints at most 0.00 ps kinder and 1.91 ps
+tighter than sign-off at any port). Those of full9 passed too, but for its
+listed reach miss. ``make signoff`` exited 2 in full10 on the rebuilt
+failure alone.
 
 
 The metal-only change of release 1.3
@@ -257,13 +276,44 @@ the router does not check against special wires. Releasing those
 neighbours gave four new markers of the same kind. Patch B also adds a cell
 in sign-off's count (``cells_added`` = 1), because the TIEHI had no
 connected pin before the change; patch E takes the constant from a spare
-inverter whose input stays on the tie net, and was not signed off. Still
-open: a route that holds the other nets as regular fixed wires, the goals
-check, the views and the release.
+inverter whose input stays on the tie net, and was not signed off.
+
+The router checks no corner spacing against special wires: ``drt::check_drc``
+on the routed session's database found no marker where it found the
+corner-spacing markers once the wires were regular. The route now splices
+the routed wires into the edited database, checks it with
+``drt::check_drc`` over the box of the routed nets (2 um around), checks the
+start in the same box, and puts a keep-out box (the marker, 0.02 um around)
+on each marker that the start lacks for the next routing session; a held
+net whose marker comes back under its keep-out is routed again (commit
+4a5ee7c). The check of a database in the flow's state reports 27 markers in
+that box on full9's start that sign-off's routing check does not, hence the
+comparison with the start. On run full9's final block, in a scratch folder,
+the first route left one new marker (M3 corner spacing, ``rel_a[0]``
+against a held net) and the second none; 16 nets changed, no cell moved or
+changed, and their wire went from 90.9 to 231.8 um. Sign-off of that block
+with the change's own configuration (paths pointed at the scratch folder)
+passed 29 checks, among them frozen, routing, drc, lvs, equivalence, rtl,
+gatesim, bench, coverage, goals (``cells_added`` = 0) and slack (setup
++11.8 ps at SS, ``sym_first`` to ``drain[80]``; hold +14.0 ps at FF), and
+failed only record, since runs/signoff.csv has no row of that
+configuration. ``make eco-paths`` gave, for the 899 endpoints in the fan-out
+of the rerouted nets, a worst setup slack at the slow corner of 41.2 ps
+before and 11.8 ps after, and a worst hold slack at the fast corner of
+17.3 and 26.6 ps.
+
+On run full10's final block (``make eco`` in the release 1.2 build folder)
+the route needed four sessions: four new corner-spacing markers after the
+first, one router marker against a held net after the second (that net,
+``u_ring_node/u_config/net4045``, was then routed too), and none after the
+third and fourth; 17 nets were routed, 5 keep-out boxes used. Its sign-off
+and the release of 1.3 follow release 1.2's release run.
 
 Not done
 ========
 
-- The release run of release 1.2 and CI on its release commit.
-- The spare reach miss above.
+- The release run of release 1.2 and CI on its release commit (they follow
+  the commit that holds full10's views).
 - Release 1.3 (see above).
+- The bank clock spread (281.4 to 320.4 ps against a free mean of 306.0 ps
+  at the slow corner in full10) was not treated.

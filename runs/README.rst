@@ -29,6 +29,7 @@ Date        Run                    Stage             WNS (ps)  TNS  Hold   Overf
 2026-12-26  release run, cdd2ef6  GDS, PASS         +41       0    +14    0         0       10,377      2026-12-26-release-1.1
 2026-12-26  spares, full8          slew ECO, FAIL    \-        \-   \-     0         0       \-          2026-12-26-release-1.2
 2026-12-26  spares, full9          slew ECO, FAIL    +40       0    +14    0         0       10,511      2026-12-26-release-1.2
+2026-12-26  narrow spares, full10  slew ECO, FAIL    +40       0    +14    0         0       10,517      2026-12-26-release-1.2
 ==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 
 The area column gives the standard-cell area without the macros (1,568 um2).

@@ -9,59 +9,58 @@ at one codeword every 320 cycles, with a constant latency of 68 cycles.
 A 100 MHz register ring carries its configuration and counters. Four
 instances sit on one ring, one per PHY port.
 
-![fec_rx routed with spare cells, after Vt recovery and slew repair, run full9](runs/fec_rx_routed.png)
+![fec_rx routed with spare cells, after Vt recovery and slew repair, run full10](runs/fec_rx_routed.png)
 
-Release 1.1 (commit cdd2ef6, layout of run full7) is the current signed-off
-release, and release 1.0 (commit 9ac6c9e, layout of run full5) stays
-buildable from its commit. Release 1.2 adds spare cells to the layout, drives
-the clock gates' test enable from `scan_en`, and makes the hand-off
-constraints never kinder than sign-off; its candidate is run full9, built
-from the flow inputs of commit 830de5c. Release 1.2 has no release run
-yet, and release 1.3 (the erasure candidate rule as a metal-only change on
-release 1.2) is not made. The targets and the measured results are listed
-below, from sign-off's report of each run (runs/2026-12-25-release.rst,
+Release 1.1 (commit cdd2ef6, layout of run full7) is the last release with
+a passing release run, and release 1.0 (commit 9ac6c9e, layout of run full5)
+stays buildable from its commit. Release 1.2 adds spare cells to the layout,
+drives the clock gates' test enable from `scan_en`, and makes the hand-off
+constraints never kinder than sign-off; its layout is run full10, built from
+the flow inputs of commit 9957ddf, and this commit holds its views and
+records. Its release run follows this commit (see Status). Release 1.3 (the
+erasure candidate rule as a metal-only change on release 1.2) is not made.
+The targets and the measured results are listed below, from sign-off's
+report of each run (runs/2026-12-25-release.rst,
 runs/2026-12-26-release-1.1.rst, runs/2026-12-26-release-1.2.rst).
 
-| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2 candidate, full9 |
+| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2, full10 |
 |---|---|---|---|---|
 | Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 | 320 |
 | Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 | 68, spread 0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0; 1.2: at least +30.6 ps | +30.6 ps, every mode | +41.1 ps, every mode | +40.1 ps, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.0 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,526 placed (74,476 without spares) |
-| Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.44% of 72,909 logic cells |
-| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 24.68 um worst in the final block, one cell beyond (listed in signoff/pending) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0; 1.2: at least +30.6 ps | +30.6 ps, every mode | +41.1 ps, every mode | +40.3 ps, every mode |
+| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.1 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,564 placed (74,514 without spares) |
+| Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.41% of 74,516 logic cells in the final block |
+| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 19.01 um worst in the final block (full9: 24.68 um, one cell beyond) |
 | Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged | unchanged |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% | SLVT 0.7%, RVT 94.8% (94.7% without spares) |
-| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery | 0.277 mW before, 0.018 mW after recovery |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% | SLVT 0.8%, RVT 94.8% (94.7% without spares) |
+| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery | 0.277 mW before, 0.019 mW after recovery |
 | Static IR drop | 2% per rail | 1.66% | 0.54% | 0.54% |
-| Power, sustained workload, TT | 1.1: at most 38.3 mW; 1.2: at most 32.5 mW | 47.9 mW | 31.8 mW (bank figures are estimates) | 31.8 mW (bank figures are estimates) |
-| Hold buffers | at most 500 | 2,044 | 473 inserted, 309 in the final block | 430 inserted |
-| Standard-cell area | 1.1: below 1.0's | 10,499 um2 | 10,377 um2 | 10,511 um2 (10,371 um2 without spares) |
+| Power, sustained workload, TT | 1.1: at most 38.3 mW; 1.2: at most 32.5 mW | 47.9 mW | 31.8 mW (bank figures are estimates) | 31.8 mW (31.81; bank figures are estimates) |
+| Hold buffers | at most 500 | 2,044 | 473 inserted, 309 in the final block | 458 inserted (431 after the tree, 27 at global route) |
+| Standard-cell area | 1.1: below 1.0's | 10,499 um2 | 10,377 um2 | 10,517 um2 (10,376 um2 without spares) |
 | Routing, DRC, LVS | no marker | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Slew repair route | 1.2: first attempt, own report clean | one pass | stopped (DRT-1231), retried, 56 router markers | first attempt, 578, 74, 61, 0 markers, report empty |
-| Register clock slew at TT | 60 ps | 43.5 ps | 26.5 ps | 17.8 ps |
+| Slew repair route | 1.2: first attempt, own report clean | one pass | stopped (DRT-1231), retried, 56 router markers | first attempt, 500, 68, 67, 0 markers, report empty |
+| Register clock slew at TT | 60 ps | 43.5 ps | 26.5 ps | 21.9 ps |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
 ## Status
 
-Release 1.0 and release 1.1 sign off. Release 1.2 is not signed off yet:
-its candidate passes every check of sign-off and the project's checks but
-for one listed spare reach miss, and no release run has been made.
+Release 1.0 and release 1.1 sign off. Release 1.2's layout, run full10,
+passes every check of sign-off and every project check once its views are
+committed (this commit); its release run on a clean clone of this commit has
+not finished at this commit, and its result is reported in the next commit.
 
-Run full9 rebuilt the block from placement at 8 threads on the flow inputs
-of commit 830de5c (synthesis and floorplan of run full8, same inputs), and
+Run full10 rebuilt the block from the floorplan at 8 threads on the flow
+inputs of commit 9957ddf (synthesis of run full9, same inputs), and
 `make signoff SIGNOFF_FLAGS=--record` gave 28 passed checks and one failure,
-rebuilt (1 of 7), because the views of full9 were not yet committed. They
-are committed with the run record, and `signoff run --only rebuilt` then
-passed 7 of 7. runs/signoff.csv holds full9's figures, written by that run.
-The project checks of the same run are listed in the run record
-(runs/2026-12-26-release-1.2.rst). CI (`.ci/run` on a clean clone with an
-empty HOME) passed 12 steps in 1,353 seconds on commit b2d0e53, which holds
-full9's views and records; later commits change documents only.
+rebuilt (1 of 7), because full10's views were not yet committed. They are
+committed here, and `signoff run --only rebuilt` then passed 7 of 7.
+runs/signoff.csv holds full10's figures, written by that run. The project
+checks of the same run passed (run record, runs/2026-12-26-release-1.2.rst).
 
-Closed for release 1.2 (run full9):
+Closed for release 1.2 (run full10):
 - Spare cells (specification, section 12): 42 clusters of 23 RVT spares with
   their own tie cells on a staggered lattice, 1,050 cells, 140.8 um2, placed
   after global placement and left alone by the scan stitch, the tree, the
@@ -70,6 +69,12 @@ Closed for release 1.2 (run full9):
   review, P1 to P11). tests/check_spares.py checks the mix, the ties, the
   open outputs, dont_touch and the reach on the placed and on the final
   block, and fails with the costliest cluster taken out (CI).
+- Spare reach: every logic cell lies within 19.01 um of a spare of each
+  kind in the final block (plan: 24 um). A cluster may take a narrow
+  six-row shape where the three-row one does not fit near its lattice
+  point, so clusters stand in the bank pin channels; five do in full10.
+  The two earlier attempts missed: a 6 um margin to the banks (full8,
+  28.6 um) and the three-row shape alone (full9, 24.7 um).
 - Clock gates' test enable is `scan_en` AND `scan_mode` (design review,
   G6): the gates are open in shift and follow their enables in capture.
   Unit test scan/gate_test_enable counts gated edges in each mode and fails
@@ -82,33 +87,28 @@ Closed for release 1.2 (run full9):
 - The slew repair's route stop (DRT-1231) is found at its cause: old wire
   ends on the router's worker edges over a pin whose access points lie in
   the next worker. Those nets are now routed again with the changed ones,
-  the route runs once and the stage fails on any marker. In full9 it
-  completed on its first attempt with an empty report.
-- Targets of 1.2 met in full9: setup +40.1 ps (at least +30.6), hold
-  +14.0 ps at FF in every mode, 430 hold buffers (at most 500), power
-  31.8 mW (at most 32.5), DRC, LVS and routing clean. The Vt mix holds with
-  and without spares.
+  the route runs once and the stage fails on any marker. In full9 and
+  full10 it completed on its first attempt with an empty report.
+- Targets of 1.2 met in full10: setup +40.3 ps (at least +30.6), hold
+  +14.1 ps at FF in every mode, 458 hold buffers (at most 500), power
+  31.81 mW (at most 32.5), DRC, LVS and routing clean. The Vt mix holds
+  with and without spares.
 
 Open:
-- Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` on a
-  clean clone of the release commit) and CI on that commit.
-- Spare reach: one logic cell, the clock gate of symbol bank 3 in the north
-  pin channel between symbol banks 2 and 3, lies 24.2 to 24.7 um from 8 of
-  the 13 kinds of spare in the final block, over the plan's 24 um. The cluster of six XNOR2 and
-  a BUFx4f does not fit that channel, so cluster 41 sits 12.7 um from its
-  lattice point below the banks. Listed in signoff/pending (spare_reach).
-  An earlier placement that kept clusters 6 um from the banks (run full8)
-  left 33 cells 27 to 29 um away. Not yet tried: a narrower cluster shape
-  for a channel.
+- Release 1.2's release run (`make signoff FLOW_CORES=8 THREADS=8
+  SIGNOFF_FLAGS=--release` on a clean clone of this commit) and CI on this
+  commit.
 - Release 1.3, the erasure candidate rule as a metal-only change: the
   patches, the patched bench (16 of 16, coverage 100%, mutants 30 of 30 and
   18 of 20 on the patched RTL) and the ECO's own sign-off configuration are
-  in place, and the layout scripts ran on run full8's block in a scratch
-  folder, where setup (+8.3 ps) and hold (+14.3 ps) held, equivalence,
-  frozen, DRC and LVS passed, and routing failed on 3 corner-spacing markers
-  between rerouted and held nets. The route, the cells_added goal (the
-  TIEHI counts as an added cell), the views and the release are open
-  (run record of release 1.2).
+  in place. The layout scripts route the touched nets with every other net
+  held, then check the spliced wires with the router's rules, since the
+  router checks no corner spacing against held special wires. On run
+  full9's block in a scratch folder the change then passed every check of
+  its own configuration but record (29 passed, setup +11.8 ps, hold
+  +14.0 ps, cells_added 0, frozen base layers and M7). Its run on release
+  1.2's block, the views of each release, make signoff of both
+  configurations and the release run are open (run record of release 1.2).
 - The bank clocks spread more than aimed (release 1.1 record); not
   investigated.
 - The coefficient fanout buffering of the root counter was not changed.
@@ -125,7 +125,8 @@ Known weaknesses:
   snapshot unit test.
 - The slew repair's swaps of clock gates come after global routing starts
   watching edits, so the wires of every net on a swapped cell are routed
-  again (26 nets instead of 14 in full7); in full9 no cell was swapped.
+  again (26 nets instead of 14 in full7); in full9 and full10 no cell was
+  swapped.
 - The hand-off constraints' guarantee rests on how OpenSTA counts a
   reference pin's early and late arrivals.
 
