@@ -10,7 +10,7 @@ THREADS ?= 8
 # a change that moves the main figures of runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff clean \
+.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff signoff-base signoff-eco clean \
         vt-mix clock-report reserved-tracks clock-tree layout-checks layout-self-test
 
 all: place
@@ -77,12 +77,24 @@ layout-self-test: vt
 	$(PYTHON) tests/clock_tree.py --dir $(VT_RESULTS) --self-test
 
 # ------------------------------------------------------------------------------
-# Full sign-off: GDS with Vt recovery, signoff, then the project's own checks
+# Full sign-off of both releases: the base (release 1.2, signoff/fec_rx.toml)
+# and its metal-only change of the erasure candidate rule (release 1.3,
+# signoff/fec_rx_eco.toml), each with the project's own checks
 # ------------------------------------------------------------------------------
 # Every step runs, and the target fails if any of them failed. The views are
 # built first, since sign-off compares the committed ones with them, and
-# checked last against this run's figures.
-signoff: vt views
+# checked last against each run's figures. The change starts from the base's
+# final database, so its builds follow the base's.
+ECO_SIGNOFF_CONFIG := signoff/fec_rx_eco.toml
+ECO_SPARES_REPORT   = $(ECO_REPORTS)/eco_spares.txt
+
+signoff: vt views eco-sources eco-synth eco eco-views eco-paths
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: vt views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(PYTHON) tests/vt_mix.py --odb $(VT_ODB) || status=1; \
@@ -93,6 +105,22 @@ signoff: vt views
 	$(PYTHON) tests/scan/scan_shift.py --odb $(VT_ODB) --report $(FLOW_REPORTS)/scan_chains_tree.txt || status=1; \
 	bash tests/fourstate/run.sh || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/full/report.json || status=1; \
+	exit $$status
+
+# The change keeps every cell, so the Vt mix, the reserved tracks and the
+# scan chains are checked again on its database; the spares that it used
+# are named by its spare report. The four-state check runs on the patched
+# RTL. The clock tree is frozen with the cells, so its report is not redone.
+signoff-eco: eco eco-views
+	@status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	$(PYTHON) tests/vt_mix.py --odb $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) tests/check_reserved_tracks.py --odb $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) tests/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --used $(ECO_SPARES_REPORT) || status=1; \
+	$(PYTHON) tests/scan/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_REPORTS)/scan_chains_tree.txt || status=1; \
+	FOURSTATE_RTL=build/eco/src/rtl FOURSTATE_BUILD=build/fourstate_eco bash tests/fourstate/run.sh || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(ECO_VIEWS) VIEWS_SOURCE=$(ECO_RESULTS) \
+	    VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/eco/report.json || status=1; \
 	exit $$status
 
 clean:

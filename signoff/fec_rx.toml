@@ -140,12 +140,13 @@ output_ns = [0.0, 5.0]
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The committed abstract and timing models equal the ones that make views
-# builds from the final routed block.
+# The committed abstract and timing models of release 1.2 equal the ones
+# that make views builds from the final routed block. views/ itself holds
+# the latest release's (signoff/fec_rx_eco.toml compares them).
 [[rebuilt]]
-committed = "views/fec_rx.lef"
+committed = "views/release-1.2/fec_rx.lef"
 built     = "build/flow/views/fec_rx.lef"
 
 [[rebuilt]]
-committed = "views/fec_rx_*.lib"
+committed = "views/release-1.2/fec_rx_*.lib"
 built     = "build/flow/views/fec_rx_*.lib"

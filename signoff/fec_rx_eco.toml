@@ -159,5 +159,12 @@ output_ns = [0.0, 5.0]
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The [[rebuilt]] entries of the ECO's abstract and timing models are added
-# with the layout of the change.
+# views/ holds the views of the latest release, release 1.3: they equal the
+# ones that make eco-views builds from the changed block.
+[[rebuilt]]
+committed = "views/fec_rx.lef"
+built     = "build/flow/views_eco/fec_rx.lef"
+
+[[rebuilt]]
+committed = "views/fec_rx_*.lib"
+built     = "build/flow/views_eco/fec_rx_*.lib"

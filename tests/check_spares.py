@@ -78,6 +78,34 @@ def expected_names():
 
 
 # ----------------------------------------------------------------------------
+# Spares that a metal change used
+# ----------------------------------------------------------------------------
+# The ECO's spare report names each spare it used, and each logic pin it put
+# on a cluster's tie net as a constant 0. Those spares and pins are judged
+# as used; every other spare must still be untouched.
+def read_used(path):
+    used = set()
+    tie_loads = set()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].split()[:3] == ["Gate", "Spare", "Name"]:
+        raise SystemExit(f"FAIL  {path} is not an ECO spare report (no header)")
+    for line in lines[1:]:
+        fields = line.split()
+        if not fields or line.startswith(tuple("0123456789")):
+            continue
+        if fields[0] == "low" and fields[1] == "net" and len(fields) == 4:
+            tie_loads.add((fields[2], fields[3]))
+        elif len(fields) >= 3 and SPARE_NAME.match(fields[2]):
+            used.add(fields[2])
+        else:
+            raise SystemExit(f"FAIL  {path}: unread line: {line}")
+    if not used:
+        raise SystemExit(f"FAIL  {path} names no spare")
+    return used, tie_loads
+
+
+# ----------------------------------------------------------------------------
 # Cells of the block
 # ----------------------------------------------------------------------------
 def centre(inst, dbu):
@@ -109,7 +137,7 @@ def read_cells(block):
 # ----------------------------------------------------------------------------
 # Cluster contents, ties and open outputs
 # ----------------------------------------------------------------------------
-def check_clusters(block, clusters, strays):
+def check_clusters(block, clusters, strays, used=frozenset(), tie_loads=frozenset()):
     check(not strays, f"every spare_ cell named spare_<cluster>_<kind>[_<n>] ({len(strays)} others"
           + (f", e.g. {strays[0]})" if strays else ")"))
     check(sorted(clusters) == list(range(CLUSTER_COUNT)),
@@ -117,6 +145,7 @@ def check_clusters(block, clusters, strays):
 
     names = expected_names()
     wrong_mix, wrong_ties, driven, touch, flop_touch, clocks = [], [], [], [], [], []
+    used_found, unused_listed = [], []
     for number, cells in sorted(clusters.items()):
         label = f"cluster {number:02d}"
         found = {name: inst.getMaster().getName() for name, inst in cells.items()}
@@ -136,11 +165,18 @@ def check_clusters(block, clusters, strays):
             if not tie_net.isDoNotTouch():
                 touch.append(tie_net.getName())
             members = {inst.getName() for inst in cells.values()}
-            outsiders = [t.getInst().getName() for t in tie_net.getITerms() if t.getInst().getName() not in members]
+            outsiders = [t.getInst().getName() for t in tie_net.getITerms()
+                         if t.getInst().getName() not in members
+                         and (tie_net.getName(), f"{t.getInst().getName()}/{t.getMTerm().getName()}") not in tie_loads]
             if outsiders or tie_net.getBTerms():
                 wrong_ties.append(f"{label}: tie net also reaches {outsiders[:3]} or a port")
 
         for name, inst in cells.items():
+            if inst.getName() in used:
+                used_found.append(inst.getName())
+                if all(iterm.getNet() is None for iterm in inst.getITerms() if iterm.isOutputSignal()):
+                    unused_listed.append(inst.getName())
+                continue
             for iterm in inst.getITerms():
                 if iterm.getSigType() in ("POWER", "GROUND"):
                     continue
@@ -171,6 +207,10 @@ def check_clusters(block, clusters, strays):
     check(not driven, "spare outputs and TIEHI outputs open" + summary(driven))
     check(not touch, "spare gates, ties and tie nets dont_touch" + summary(touch))
     check(not flop_touch, "spare flops free of dont_touch, for the tree builder" + summary(flop_touch))
+    if used:
+        check(sorted(used_found) == sorted(used) and not unused_listed,
+              f"the {len(used)} spares that the change lists are in the clusters and drive a net "
+              f"({len(used_found)} found, {len(unused_listed)} with an open output)")
 
 
 # ----------------------------------------------------------------------------
@@ -349,6 +389,7 @@ def main():
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/results/asap7/fec_rx/base/3_place.odb"))
     parser.add_argument("--self-test", action="store_true",
                         help="take the costliest cluster out of the block in memory; the reach check must fail")
+    parser.add_argument("--used", help="spare report of a metal change: its spares and tie loads count as used")
     args = parser.parse_args(sys.argv[1:])
 
     if not os.path.isfile(args.odb):
@@ -365,9 +406,20 @@ def main():
     if args.self_test:
         return self_test(block, clusters, logic)
 
-    check_clusters(block, clusters, strays)
+    used, tie_loads = read_used(args.used) if args.used else (frozenset(), frozenset())
+    check_clusters(block, clusters, strays, used, tie_loads)
     check_reach(block, clusters, logic)
     report_figures(block, clusters, logic)
+    if used:
+        # The reach that the unused spares leave for a later change, as a
+        # figure: the plan's reach holds for the block as released.
+        remaining = {number: {name: inst for name, inst in cells.items() if inst.getName() not in used}
+                     for number, cells in clusters.items()}
+        for kind in sorted({kind_of(name) for name in (n.split("_", 2)[2] for n in used)}):
+            found = nearest_all(spare_points(block, remaining, kind), logic)
+            worst = max(found, key=lambda entry: entry[0])
+            print(f"INFO  {kind:<6} unused spares within {worst[0]:5.2f} um of every logic cell "
+                  f"(worst {worst[1]})")
     listed = pending_reach()
     if listed and not reach_failures:
         check(False, f"signoff/pending lists {PENDING_KEY}, but every kind is within reach")
