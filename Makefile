@@ -108,8 +108,8 @@ signoff-base: vt views
 	exit $$status
 
 # The change keeps every cell, so the Vt mix, the reserved tracks and the
-# scan chains are checked again on its database; the spares that it used
-# are named by its spare report. The four-state check runs on the patched
+# scan chains (against the base's chain report) are checked again on its
+# database; the spares that it used are named by its spare report. The four-state check runs on the patched
 # RTL. The clock tree is frozen with the cells, so its report is not redone.
 signoff-eco: eco eco-views
 	@status=0; \
@@ -117,7 +117,7 @@ signoff-eco: eco eco-views
 	$(PYTHON) tests/vt_mix.py --odb $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) tests/check_reserved_tracks.py --odb $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) tests/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --used $(ECO_SPARES_REPORT) || status=1; \
-	$(PYTHON) tests/scan/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_REPORTS)/scan_chains_tree.txt || status=1; \
+	$(PYTHON) tests/scan/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --report $(FLOW_REPORTS)/scan_chains_tree.txt || status=1; \
 	FOURSTATE_RTL=build/eco/src/rtl FOURSTATE_BUILD=build/fourstate_eco bash tests/fourstate/run.sh || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(ECO_VIEWS) VIEWS_SOURCE=$(ECO_RESULTS) \
 	    VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/eco/report.json || status=1; \

@@ -11,8 +11,9 @@ inside. It takes six equalized samples a cycle from the DSP on its west edge,
 sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
-views committed in views/ are those of run full10, the layout of release
-1.2, which adds spare cells (section 13) to release 1.1. The margins of
+views committed in views/ are those of run eco10, the candidate of release
+1.3 (section 13), and views/release-1.2 holds those of run full10, the
+layout of release 1.2, which adds spare cells (section 13) to release 1.1. The margins of
 section 11 and the clock test enable of section 10 are full10's; the other
 figures below come from sign-off run full7, the layout of release 1.1, and
 were not measured again for full10 unless stated. The figures of release 1.0
@@ -313,4 +314,15 @@ comparison that allows no added, moved or resized cell and no change on M7,
 and new views. The top's M7 tracks, pins and outline do not change, so the
 block's place and the top's wiring over it stay as they are; only the
 timing models and the netlist of the block are taken again.
+
+Release 1.3 is such a change: the erasure candidate rule becomes "at or
+below the threshold" (interface, section 7.2; the reset value of CONFIG
+stays 0x88, and software that wrote T for "below T" now writes T - 1). It
+uses six spares of cluster 18, near the erasure marker, and reroutes 17
+nets on M2 to M6 (run eco10). Its abstract equals release 1.2's; its timing
+models and netlists are new, and views/ holds them, with release 1.2's in
+views/release-1.2. The block's setup margin at the slow corner falls to
+that of the changed paths (+4.4 ps in run eco10, from ``rel_a[0]`` through
+a spare NOR2), and hold and power stay as in release 1.2 (+14.1 ps at the
+fast corner, 31.81 mW).
 

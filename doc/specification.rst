@@ -855,6 +855,11 @@ variant), which proceeds as follows:
    layers, the other nets' wires and every M7 shape (the straps and the
    reserved tracks) stay unchanged. The frozen comparison holds M7, and the
    reserved-track check of the routed block runs on the changed database too.
+   The other nets are held as special wires, against which the router checks
+   no corner spacing, so the routed wires are spliced into the database and
+   checked with the router's rules there, beside the start in the same box;
+   a marker that the start lacks gets a keep-out box in the next routing
+   session, and a held net whose marker comes back is routed too.
 5. It writes the database, the GDS and the views, and the change is signed off
    by its own configuration: equivalence against the synthesis of the patched
    RTL, the patched bench, coverage and mutants on the patched RTL, timing in

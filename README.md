@@ -16,47 +16,53 @@ a passing release run, and release 1.0 (commit 9ac6c9e, layout of run full5)
 stays buildable from its commit. Release 1.2 adds spare cells to the layout,
 drives the clock gates' test enable from `scan_en`, and makes the hand-off
 constraints never kinder than sign-off; its layout is run full10, built from
-the flow inputs of commit 9957ddf, and this commit holds its views and
-records. Its release run follows this commit (see Status). Release 1.3 (the
-erasure candidate rule as a metal-only change on release 1.2) is not made.
-The targets and the measured results are listed below, from sign-off's
-report of each run (runs/2026-12-25-release.rst,
-runs/2026-12-26-release-1.1.rst, runs/2026-12-26-release-1.2.rst).
+the flow inputs of commit 9957ddf, and commit 3b64a5b holds its views and
+records and is the commit of its release run (see Status). Release 1.3
+makes the erasure candidate rule "at or below the threshold" as a
+metal-only change on release 1.2's database; its candidate is run eco10,
+made from the scripts of this commit on full10's block. The targets and the
+measured results are listed below, from sign-off's report of each run
+(runs/2026-12-25-release.rst, runs/2026-12-26-release-1.1.rst,
+runs/2026-12-26-release-1.2.rst, runs/2026-12-26-release-1.3.rst).
 
-| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2, full10 |
-|---|---|---|---|---|
-| Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 | 320 |
-| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 | 68, spread 0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0; 1.2: at least +30.6 ps | +30.6 ps, every mode | +41.1 ps, every mode | +40.3 ps, every mode |
-| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.1 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,564 placed (74,514 without spares) |
-| Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.41% of 74,516 logic cells in the final block |
-| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 19.01 um worst in the final block (full9: 24.68 um, one cell beyond) |
-| Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged | unchanged |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% | SLVT 0.8%, RVT 94.8% (94.7% without spares) |
-| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery | 0.277 mW before, 0.019 mW after recovery |
-| Static IR drop | 2% per rail | 1.66% | 0.54% | 0.54% |
-| Power, sustained workload, TT | 1.1: at most 38.3 mW; 1.2: at most 32.5 mW | 47.9 mW | 31.8 mW (bank figures are estimates) | 31.8 mW (31.81; bank figures are estimates) |
-| Hold buffers | at most 500 | 2,044 | 473 inserted, 309 in the final block | 458 inserted (431 after the tree, 27 at global route) |
-| Standard-cell area | 1.1: below 1.0's | 10,499 um2 | 10,377 um2 | 10,517 um2 (10,376 um2 without spares) |
-| Routing, DRC, LVS | no marker | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Slew repair route | 1.2: first attempt, own report clean | one pass | stopped (DRT-1231), retried, 56 router markers | first attempt, 500, 68, 67, 0 markers, report empty |
-| Register clock slew at TT | 60 ps | 43.5 ps | 26.5 ps | 21.9 ps |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2, full10 | Release 1.3 candidate, eco10 |
+|---|---|---|---|---|---|
+| Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 | 320 | 320 (patched bench) |
+| Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 | 68, spread 0 | 68, spread 0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0; 1.2: at least +30.6 ps | +30.6 ps, every mode | +41.1 ps, every mode | +40.3 ps, every mode | +4.4 ps, every mode (1.3: at least 0) |
+| Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.1 ps, every mode | +14.1 ps, every mode |
+| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,564 placed (74,514 without spares) | 77,242 synthesized from the patched RTL; layout cells unchanged |
+| Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.41% of 74,516 logic cells in the final block | 1,050, 6 used (cluster 18) |
+| Spare reach | 1.2: 24 um to every kind (plan) | - | - | 19.01 um worst in the final block (full9: 24.68 um, one cell beyond) | as 1.2; unused spares 27.0 um for AOI22 |
+| Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged | unchanged | unchanged |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 95.1% | SLVT 0.8%, RVT 94.9% | SLVT 0.8%, RVT 94.8% (94.7% without spares) | unchanged |
+| TT leakage of the cells | recorded | 0.277 mW before, 0.018 mW after recovery | 0.277 mW before, 0.019 mW after recovery | 0.277 mW before, 0.019 mW after recovery | unchanged |
+| Static IR drop | 2% per rail | 1.66% | 0.54% | 0.54% | 0.54% |
+| Power, sustained workload, TT | 1.1: at most 38.3 mW; 1.2: at most 32.5 mW | 47.9 mW | 31.8 mW (bank figures are estimates) | 31.8 mW (31.81; bank figures are estimates) | 31.8 mW (31.81) |
+| Hold buffers | at most 500 | 2,044 | 473 inserted, 309 in the final block | 458 inserted (431 after the tree, 27 at global route) | none added |
+| Standard-cell area | 1.1: below 1.0's | 10,499 um2 | 10,377 um2 | 10,517 um2 (10,376 um2 without spares) | 10,517 um2, unchanged |
+| Routing, DRC, LVS | no marker | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass; base layers and M7 unchanged |
+| Slew repair route | 1.2: first attempt, own report clean | one pass | stopped (DRT-1231), retried, 56 router markers | first attempt, 500, 68, 67, 0 markers, report empty | ECO route: 17 nets, clean after 4 sessions |
+| Register clock slew at TT | 60 ps | 43.5 ps | 26.5 ps | 21.9 ps | 21.9 ps |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (patched RTL) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 (patched RTL) |
 
 ## Status
 
 Release 1.0 and release 1.1 sign off. Release 1.2's layout, run full10,
-passes every check of sign-off and every project check once its views are
-committed (this commit); its release run on a clean clone of this commit has
-not finished at this commit, and its result is reported in the next commit.
+passes every check of sign-off and every project check with its views
+committed (commit 3b64a5b); its release run on a clean clone of 3b64a5b is
+running at this commit, and its result is reported in the next commit. CI
+(`.ci/run` on a clean clone of 3b64a5b with an empty HOME, 6 flow threads)
+passed 12 steps in 2,181 seconds. Release 1.3's candidate, run eco10, says
+SIGNOFF PASS with its own configuration (30 checks passed, run with
+`--record`) and passes its project checks; its release run is open.
 
 Run full10 rebuilt the block from the floorplan at 8 threads on the flow
 inputs of commit 9957ddf (synthesis of run full9, same inputs), and
 `make signoff SIGNOFF_FLAGS=--record` gave 28 passed checks and one failure,
 rebuilt (1 of 7), because full10's views were not yet committed. They are
-committed here, and `signoff run --only rebuilt` then passed 7 of 7.
+committed in 3b64a5b, and `signoff run --only rebuilt` then passed 7 of 7.
 runs/signoff.csv holds full10's figures, written by that run. The project
 checks of the same run passed (run record, runs/2026-12-26-release-1.2.rst).
 
@@ -94,21 +100,36 @@ Closed for release 1.2 (run full10):
   31.81 mW (at most 32.5), DRC, LVS and routing clean. The Vt mix holds
   with and without spares.
 
+Closed for release 1.3 (candidate, run eco10; runs/2026-12-26-release-1.3.rst):
+- The change is made on release 1.2's final database by `make eco`: six
+  spares of cluster 18 (two INV, an AO22, an AOI22, two NOR2) at bit 0 of
+  the compares' inputs, found by function; 17 nets rerouted on M2 to M6
+  with every other net held, 140.5 um of wire added; no cell added, moved
+  or resized, nothing on M7.
+- The held route's corner-spacing misses are closed: the spliced wires are
+  checked with the router's rules beside the start, and a new marker gets a
+  keep-out box in the next routing session (four sessions in eco10).
+- `make signoff-eco SIGNOFF_FLAGS=--record` (signoff/fec_rx_eco.toml): SIGNOFF
+  PASS, 30 checks, among them frozen (0 changes in base layers, placement,
+  ports, pins, pin order, outline and M7), goals (`cells_added` 0),
+  equivalence with the patched RTL's synthesis, the patched bench 16 of 16,
+  coverage 100%, mutants 30 of 30 and 18 of 20, routing, DRC, LVS, setup
+  +4.4 ps (rel_a[0] through the spare NOR2) and hold +14.1 ps. Its project
+  checks passed: Vt mix, reserved tracks, spares with the used ones named,
+  four-state on the patched RTL, views, and scan 27 of 27 (run on its own
+  after the target named a missing chain report, now fixed).
+- `make signoff` now builds the base, applies the change and signs off both
+  configurations; views/ holds 1.3's views and views/release-1.2 holds
+  1.2's, each compared by its own configuration.
+
 Open:
 - Release 1.2's release run (`make signoff FLOW_CORES=8 THREADS=8
-  SIGNOFF_FLAGS=--release` on a clean clone of this commit) and CI on this
-  commit.
-- Release 1.3, the erasure candidate rule as a metal-only change: the
-  patches, the patched bench (16 of 16, coverage 100%, mutants 30 of 30 and
-  18 of 20 on the patched RTL) and the ECO's own sign-off configuration are
-  in place. The layout scripts route the touched nets with every other net
-  held, then check the spliced wires with the router's rules, since the
-  router checks no corner spacing against held special wires. On run
-  full9's block in a scratch folder the change then passed every check of
-  its own configuration but record (29 passed, setup +11.8 ps, hold
-  +14.0 ps, cells_added 0, frozen base layers and M7). Its run on release
-  1.2's block, the views of each release, make signoff of both
-  configurations and the release run are open (run record of release 1.2).
+  SIGNOFF_FLAGS=--release` on a clean clone of 3b64a5b), running.
+- Release 1.3's release run (the same command on a clean clone of a later
+  commit, which builds and signs off both configurations) and CI there.
+- Setup of the changed paths is +4.4 ps at the slow corner (target at least
+  0), against +11.8 ps for the same change on run full9's block; the reroute
+  took 140.5 um of wire around four keep-outs and one released net.
 - The bank clocks spread more than aimed (release 1.1 record); not
   investigated.
 - The coefficient fanout buffering of the root counter was not changed.
@@ -165,10 +186,13 @@ Verilator, Icarus Verilog and Python 3 with pytest.
     make vt            # routed GDS after Vt recovery and slew repair
     make views         # hand-off views of the routed block
     make views-check   # checks of the views against sign-off's last run
-    make signoff       # the whole flow, views, signoff, and the project's own checks
+    make signoff       # the whole flow and the metal-only change, views, signoff of both configurations, the project's own checks
     make signoff SIGNOFF_FLAGS=--release   # the same at the release bars
+    make signoff-base  # signoff/fec_rx.toml (release 1.2) and its project checks on a built block
+    make signoff-eco   # signoff/fec_rx_eco.toml (release 1.3) and its project checks on a built change
     make eco-sources   # release 1.3: the eco/ patches applied to copies under build/eco
-    make eco-synth eco # release 1.3: synthesis of the patched RTL, metal-only change of the routed block (in development)
+    make eco-synth eco # release 1.3: synthesis of the patched RTL, metal-only change of the routed block
+    make eco-views eco-paths   # release 1.3: views of the changed block, slack of the changed paths before and after
 
 `build/` is a link to a folder outside the checkout (for example
 `ln -s /var/cache/fec_rx_build build`); every flow stage reruns when the
@@ -184,7 +208,7 @@ content of its inputs changes.
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of the modes func, shift and capture |
 | flow/ | OpenROAD-flow-scripts settings, Tcl hooks, spare cells, view and ECO scripts |
-| views/ | released abstract LEF and Liberty timing models |
+| views/ | abstract LEF and Liberty timing models of the latest release (1.3 candidate); release-1.2/ holds those of release 1.2 |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | eco/ | RTL, bench and model patches of the release 1.3 change |
