@@ -309,11 +309,35 @@ first, one router marker against a held net after the second (that net,
 third and fourth; 17 nets were routed, 5 keep-out boxes used. Its sign-off
 and the release of 1.3 follow release 1.2's release run.
 
+Release run
+===========
+
+Commit 3b64a5b is release 1.2. ``make signoff FLOW_CORES=8 THREADS=8
+SIGNOFF_FLAGS=--release`` ran on a clean clone of it, with ``build/`` linked
+to an empty folder, and rebuilt the block from synthesis. It took 9,576 seconds (160 minutes)
+at 8 threads; CI and run eco10 ran beside it for its first 45 minutes. Its
+detailed route began with the same 14,879 markers as full10's, its Vt
+recovery and slew repair gave the same counts (2 data buffers, 125 edge
+nets, 500, 68, 67 and 0 markers), and sign-off's figures equal full10's
+(setup +40.3 ps, hold +14.1 ps, 31.81 mW, cell area 10,517 um2, wire
+413,764 um). Sign-off said::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its project checks passed: Vt mix with and without spares, port register
+skew and insertion, reserved M7 tracks, spares, scan shift (27 of 27),
+four-state, the abstract, the late and early timing models, and the
+hand-off constraints. The log holds no FAIL line, and make exited 0. CI
+(``.ci/run`` on a clean clone of 3b64a5b with an empty HOME, 6 flow
+threads) passed 12 steps in 2,181 seconds. The lock check passed (3 of 3)
+in run full10, in the project checkout.
+
 Not done
 ========
 
-- The release run of release 1.2 and CI on its release commit (they follow
-  the commit that holds full10's views).
-- Release 1.3 (see above).
+- Release 1.3 (see above, and its own run record).
 - The bank clock spread (281.4 to 320.4 ps against a free mean of 306.0 ps
   at the slow corner in full10) was not treated.

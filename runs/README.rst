@@ -30,6 +30,7 @@ Date        Run                    Stage             WNS (ps)  TNS  Hold   Overf
 2026-12-26  spares, full8          slew ECO, FAIL    \-        \-   \-     0         0       \-          2026-12-26-release-1.2
 2026-12-26  spares, full9          slew ECO, FAIL    +40       0    +14    0         0       10,511      2026-12-26-release-1.2
 2026-12-26  narrow spares, full10  slew ECO, FAIL    +40       0    +14    0         0       10,517      2026-12-26-release-1.2
+2026-12-26  release run, 3b64a5b  GDS, PASS         +40       0    +14    0         0       10,517      2026-12-26-release-1.2
 2026-12-26  erasure rule, eco10    metal ECO, PASS   +4        0    +14    0         0       10,517      2026-12-26-release-1.3
 ==========  =====================  ================  ========  ===  =====  ========  ======  ==========  ==========================
 

@@ -11,13 +11,12 @@ instances sit on one ring, one per PHY port.
 
 ![fec_rx routed with spare cells, after Vt recovery and slew repair, run full10](runs/fec_rx_routed.png)
 
-Release 1.1 (commit cdd2ef6, layout of run full7) is the last release with
-a passing release run, and release 1.0 (commit 9ac6c9e, layout of run full5)
-stays buildable from its commit. Release 1.2 adds spare cells to the layout,
-drives the clock gates' test enable from `scan_en`, and makes the hand-off
-constraints never kinder than sign-off; its layout is run full10, built from
-the flow inputs of commit 9957ddf, and commit 3b64a5b holds its views and
-records and is the commit of its release run (see Status). Release 1.3
+Release 1.2 (commit 3b64a5b, layout of run full10) is the current signed-off
+release; releases 1.1 (commit cdd2ef6, run full7) and 1.0 (commit 9ac6c9e,
+run full5) stay buildable from their commits. Release 1.2 adds spare cells
+to the layout, drives the clock gates' test enable from `scan_en`, and makes
+the hand-off constraints never kinder than sign-off; its release run on a
+clean clone of 3b64a5b says SIGNOFF PASS (see Status). Release 1.3
 makes the erasure candidate rule "at or below the threshold" as a
 metal-only change on release 1.2's database; its candidate is run eco10,
 made from the scripts of this commit on full10's block. The targets and the
@@ -49,12 +48,16 @@ runs/2026-12-26-release-1.2.rst, runs/2026-12-26-release-1.3.rst).
 
 ## Status
 
-Release 1.0 and release 1.1 sign off. Release 1.2's layout, run full10,
-passes every check of sign-off and every project check with its views
-committed (commit 3b64a5b); its release run on a clean clone of 3b64a5b is
-running at this commit, and its result is reported in the next commit. CI
-(`.ci/run` on a clean clone of 3b64a5b with an empty HOME, 6 flow threads)
-passed 12 steps in 2,181 seconds. Release 1.3's candidate, run eco10, says
+Releases 1.0, 1.1 and 1.2 sign off. Release 1.2 is commit 3b64a5b: its
+release run, `make signoff FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--release`
+on a clean clone of that commit into an empty build folder, rebuilt the
+block from synthesis in 160 minutes (9,576 s) at 8 threads and said
+**SIGNOFF PASS** (29 checks passed, rebuilt 7 of 7 and record 18 of 18 among
+them; lock is N/A in a clone without the locked copy), with figures equal
+to run full10's, and its project checks passed. CI (`.ci/run` on a clean
+clone of 3b64a5b with an empty HOME, 6 flow threads) passed 12 steps in
+2,181 seconds. Later commits (release 1.3's candidate) leave the base flow's
+inputs as they were. Release 1.3's candidate, run eco10, says
 SIGNOFF PASS with its own configuration (30 checks passed, run with
 `--record`) and passes its project checks; its release run is open.
 
@@ -123,8 +126,6 @@ Closed for release 1.3 (candidate, run eco10; runs/2026-12-26-release-1.3.rst):
   1.2's, each compared by its own configuration.
 
 Open:
-- Release 1.2's release run (`make signoff FLOW_CORES=8 THREADS=8
-  SIGNOFF_FLAGS=--release` on a clean clone of 3b64a5b), running.
 - Release 1.3's release run (the same command on a clean clone of a later
   commit, which builds and signs off both configurations) and CI there.
 - Setup of the changed paths is +4.4 ps at the slow corner (target at least
