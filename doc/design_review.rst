@@ -68,8 +68,8 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
    * - R4. Core reset in mid read-out. The Chien clock gate closes, its valid bits keep their
        value, and stale words leave when the gate next opens.
      - high
-     - The core reset is ORed into each clock gate enable. The 40 ns minimum covers the
-       synchronizer, the gate and one more edge.
+     - The core reset is ORed into each clock gate enable. The minimum (40 ns and four ring
+       clock periods) covers the synchronizer, the gate and one more edge.
      - bench run reset_readout, four-state simulation after reset
    * - R5. Four instances, one in ring reset while the master reads another further on. The
        node in reset drops the request, which is never answered.
@@ -96,7 +96,8 @@ the fec_rx interface, and with the bench runs, model tests and flow runs that co
    * - S2. A core reset long enough for the core but shorter than a ring period is never seen by
        the ring, so CONFIG is not sent again and the core marks with the default.
      - high
-     - ``rst_n`` is synchronized in the ring domain too, and each reset lasts at least 40 ns.
+     - ``rst_n`` is synchronized in the ring domain too, and each reset lasts at least 40 ns and
+       four ring clock periods.
      - bench runs config_reset and reset_random
    * - S3. A received word whose only non-zero syndrome is S_0. Its locator is a constant with
        L = 1, the root count equals the degree (0), and the word passes unflagged.

@@ -218,8 +218,9 @@ Insertion delay, ps             slow             typical          fast
 ==============================  ===============  ===============  ===============
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held
-low for at least 40 ns. Each passes a two-flip-flop synchronizer in each
-domain that it reaches, so it needs no timing at the top beyond that length.
+low for at least 40 ns and for at least four ring clock periods. Each passes a
+two-flip-flop synchronizer in each domain that it reaches, so it needs no
+timing at the top beyond that length.
 
 8 Ring
 ======

@@ -26,7 +26,7 @@ from a flip-flop.
 Port                   Dir  Width  Edge   Clock         Timing and use
 =====================  ===  =====  =====  ============  ==============
 ``clk``                in   1      south  clock         core clock, 1.000 ns
-``rst_n``              in   1      south  none          core reset, active low, asynchronous, 40 ns minimum
+``rst_n``              in   1      south  none          core reset, active low, asynchronous, low for at least 40 ns and four ring clock periods
 ``rx_sample``          in   48     west   ``clk``       0.40 ns input delay, lane n in bits [8n+7:8n], lane 0 earliest
 ``rx_valid``           in   1      west   ``clk``       0.40 ns input delay, the lanes carry samples
 ``rx_cw_start``        in   1      west   ``clk``       0.40 ns input delay, read only when ``rx_valid`` = 1
@@ -34,7 +34,7 @@ Port                   Dir  Width  Edge   Clock         Timing and use
 ``pcs_valid``          out  1      east   ``clk``       0.45 ns output delay
 ``pcs_uncorrectable``  out  1      east   ``clk``       0.45 ns output delay
 ``ring_clk``           in   1      north  clock         ring clock, 10.0 ns, asynchronous to ``clk``
-``ring_rst_n``         in   1      north  none          ring reset, active low, asynchronous, 40 ns minimum
+``ring_rst_n``         in   1      north  none          ring reset, active low, asynchronous, low for at least 40 ns and four ring clock periods
 ``ring_node_id``       in   2      north  ``ring_clk``  static node number tied off by the SoC, timed as a 5 ns input
 ``ring_in``            in   16     north  ``ring_clk``  5 ns input delay
 ``ring_in_valid``      in   1      north  ``ring_clk``  5 ns input delay
@@ -71,7 +71,8 @@ ring reset with both inputs at 0 return the block to the state of section 3.2.
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every reset is
 synchronous inside the block, so both clocks must run while either reset is
-asserted.
+asserted. Outside reset either clock may stop. The 1 us bounds of section 8
+count only time in which both clocks run.
 
 3.2 Reset of each domain
 ------------------------
@@ -120,8 +121,8 @@ of the core reset below. The effect of each reset is listed below.
 3.3 Reset timing
 ----------------
 
-Each reset must be held low for at least 40 ns, which is four ring clock
-periods. A shorter pulse can reach one synchronizer and miss another, and is
+Each reset must be held low for at least 40 ns and for at least four ring
+clock periods. A shorter pulse can reach one synchronizer and miss another, and is
 not allowed.
 
 Each reset passes two flip-flops in the clock of the domain. For a change of
@@ -314,8 +315,9 @@ Address    Name                Access    Reset    Content
 0xC - 0xF  FAILED byte 0-3     ro        0x00     failed codewords
 =========  ==================  ========  =======  ===========================
 
-A write to a read-only or reserved address changes no register and is
-answered like a read of that address.
+A write to a read-only or reserved address changes no configuration or
+counter register and is answered like a read of that address, and a write to
+byte 0 of a counter captures like a read (section 7.3).
 
 7.2 CONFIG
 ----------

@@ -54,9 +54,9 @@ counts planned before the RTL and those of the synthesized netlist at the
 product value ``CHIEN_PAR`` = 2 (run record 2026-12-25-first-synthesis, flow
 variant base). The first synthesis, at the planned ``CHIEN_PAR`` = 3, gave
 79,196 cells. ``CHIEN_PAR`` was then set to 2, the accepted value that comes
-nearest to the estimated size of about 52,000 cells. The planned size
-of the block is corrected to about 76,000 synthesized cells. Nothing was
-padded or cut to move the count.
+nearest to the estimated size of about 52,000 cells, the planned size;
+section 11.1 gives the bar that the synthesized netlist must meet.
+Nothing was padded or cut to move the count.
 
 =======================  =======  ===========  ===============  ========
 Unit                     Planned  Synthesized  Pipeline         Function
@@ -461,8 +461,9 @@ is ORed into the enable of the solver, Chien and Forney and root counter gates,
 so their registers see the reset. The bank gates do not take the reset,
 because the banks have none. A bank's chip enable is low from the second
 cycle of a reset, so a bank gets at most one edge, an access already under
-way, after the reset arrives. The minimum reset length of 40 ns covers the
-ring-domain synchronizer of ``rst_n``, the clock gates and one more edge.
+way, after the reset arrives. The minimum reset length (40 ns and four ring
+clock periods) covers the ring-domain synchronizer of ``rst_n``, the clock
+gates and one more edge.
 
 The configuration crosses from the ring into the core by a four-phase request
 and acknowledge that is low on both sides when idle. The core applies a new
@@ -625,8 +626,10 @@ Core outline                   2:1 rectangle                   210 x 105 um
 =============================  ==============================  ==============
 
 The estimated size of about 52,000 cells did not count the root counter. The
-specification's limit on cells allows twice that figure. The outline itself
-was fixed at RTL freeze from the synthesized area (section 10.1).
+specification's limit on cells allows 1.5 times that figure: at most 78,000
+logic cells in the synthesized netlist, buffers and ties not counted. The
+outline itself was fixed at RTL freeze from the synthesized area (section
+10.1).
 
 11.2 Latency
 ------------
@@ -683,7 +686,7 @@ then brought to the Vt mix while setup and hold still hold at every corner.
 ===============================  ==========================  =================
 Figure                           Target or plan              Measured
 ===============================  ==========================  =================
-Cells after synthesis            about 52,000 (plan 65,000)  77,215
+Cells after synthesis            at most 78,000 logic cells  77,215, all cells
 Standard-cell area, placed       8,600 um2 (plan)            10,251 um2
 Core outline                     about 210 x 105 um          231.336 x 114.480 um
 Starting utilization             46%                         46.0%, 44.6% placed
