@@ -159,6 +159,7 @@ Power, sustained workload, TT          31.81 mW        31.81 mW        at most 3
 Standard-cell area                     10,517 um2      10,517 um2      unchanged
 Wire length                            413,764 um      413,902 um
 Synthesized cells (of its own RTL)     77,089          77,242
+Logic cells (size check)               70,218          70,365          at most 78,000
 Spare cells                            1,050           1,050, 6 used   unchanged count
 Base layers against 1.2                \-              unchanged       [frozen] passes
 ECO route                              \-              clean           clean
@@ -172,6 +173,22 @@ scan check failed there only because the target named a chain report of
 the change's own folder, which the change does not write; the target now
 names the base's report, and the check run so on the changed block passed
 27 of 27.
+
+Size check
+==========
+
+The locked limits plan 52,000 cells, and sign-off's size check allows 1.5
+times that in the synthesized netlist, buffers and ties aside: 78,000 logic
+cells. ``signoff run signoff/fec_rx.toml --only size`` ran on the synthesis
+of the release run's clone of commit bb89e6b, and
+``signoff run signoff/fec_rx_eco.toml --only size`` on ``make eco-sources
+eco-synth`` of the same commit (each with its own ``--out``)::
+
+    PASS  size  2 of 2 items passed   70218 cells (at most 78000), buffers and ties aside; 52000 planned
+    PASS  size  2 of 2 items passed   70365 cells (at most 78000), buffers and ties aside; 52000 planned
+
+The base synthesizes 77,089 cells in all (70,218 logic cells) and the
+patched RTL 77,242 (70,365): both are within the bar.
 
 Not done
 ========

@@ -30,7 +30,7 @@ runs/2026-12-26-release-1.2.rst, runs/2026-12-26-release-1.3.rst).
 | Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 | 68, spread 0 | 68, spread 0 |
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0; 1.2: at least +30.6 ps | +30.6 ps, every mode | +41.1 ps, every mode | +40.3 ps, every mode | +4.4 ps, every mode (1.3: at least 0) |
 | Hold at SS and FF, 8 ps | slack at least 0 | +13.0 ps, every mode | +14.0 ps, every mode | +14.1 ps, every mode | +14.1 ps, every mode |
-| Cells | about 52,000 (ceiling 104,000) | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized, 75,564 placed (74,514 without spares) | 77,242 synthesized from the patched RTL; layout cells unchanged |
+| Cells | about 52,000 estimated; at most 78,000 synthesized logic cells | 77,215 synthesized, 76,251 placed | 77,055 synthesized, 74,513 placed | 77,089 synthesized (70,218 logic cells), 75,564 placed (74,514 without spares) | 77,242 synthesized from the patched RTL (70,365 logic cells); layout cells unchanged |
 | Spare cells | 1.2: about 1 to 2% of logic cells | none | none | 1,050 (966 spares and 84 ties), 1.41% of 74,516 logic cells in the final block | 1,050, 6 used (cluster 18) |
 | Spare reach | 1.2: 24 um to every kind (plan) | - | - | 19.01 um worst in the final block (full9: 24.68 um, one cell beyond) | as 1.2; unused spares 27.0 um for AOI22 |
 | Starting utilization, outline about 2:1 | 46% | 46.0%, core 231.336 x 114.480 um | unchanged | unchanged | unchanged |
