@@ -182,10 +182,12 @@ times that in the synthesized netlist, buffers and ties aside: 78,000 logic
 cells. ``signoff run signoff/fec_rx.toml --only size`` ran on the synthesis
 of the release run's clone of commit bb89e6b, and
 ``signoff run signoff/fec_rx_eco.toml --only size`` on ``make eco-sources
-eco-synth`` of the same commit (each with its own ``--out``)::
+eco-synth`` of the same commit (each with its own ``--out``). Each printed
+``PASS  size  2 of 2 items passed``; the item ``cells`` of each report.json
+reads::
 
-    PASS  size  2 of 2 items passed   70218 cells (at most 78000), buffers and ties aside; 52000 planned
-    PASS  size  2 of 2 items passed   70365 cells (at most 78000), buffers and ties aside; 52000 planned
+    fec_rx      70218 cells (at most 78000), buffers and ties aside; 52000 planned
+    fec_rx_eco  70365 cells (at most 78000), buffers and ties aside; 52000 planned
 
 The base synthesizes 77,089 cells in all (70,218 logic cells) and the
 patched RTL 77,242 (70,365): both are within the bar.
