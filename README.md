@@ -137,8 +137,13 @@ Open:
 
 Known weaknesses:
 - Two control mutants survive the bench (18 of 20 caught, bar 14) and are
-  argued equivalent, not proved by a tool (mutants 94 and 109; see the
-  release 1.0 record).
+  argued equivalent, not proved by a tool. Mutant 94 (`stat_valid` stuck at
+  1) only lets the counters add zeros, because the status fields are zero
+  whenever `stat_valid` is low. Mutant 109 removes the decision's test of
+  the root count against the locator's degree: once the length test passes
+  the degree is at most L and the root count at most the degree, so the
+  test of the root count against L covers it; model/tests/test_decision.py
+  checks that bound on 340 patterns beyond correction.
 - `scan_mode` high in functional operation was not simulated at the top;
   the gate unit test drives `scan_en` high with `scan_mode` low.
 - Timing and power through the six banks are estimates: the fakeram views
