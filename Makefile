@@ -10,7 +10,7 @@ THREADS ?= 8
 # a change that moves the main figures of runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci model-test unit-test fourstate function early check-floorplan scan-shift signoff signoff-base signoff-eco clean \
+.PHONY: all ci model-test unit-test fourstate formal function early check-floorplan scan-shift signoff signoff-base signoff-eco clean \
         vt-mix clock-report reserved-tracks clock-tree layout-checks layout-self-test
 
 all: place
@@ -34,6 +34,10 @@ unit-test:
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# Proof that sign-off's surviving mutant 94 changes no output
+formal:
+	bash tests/formal/run.sh
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

@@ -60,6 +60,7 @@ eco_pid=$!
 
 step model      make model-test
 step units      make unit-test
+step formal     make formal
 step eco-function  finish $eco_pid build/ci/eco-function.out
 step function   signoff_step build/ci/function.log signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 

@@ -136,14 +136,19 @@ Open:
 - The coefficient fanout buffering of the root counter was not changed.
 
 Known weaknesses:
-- Two control mutants survive the bench (18 of 20 caught, bar 14) and are
-  argued equivalent, not proved by a tool. Mutant 94 (`stat_valid` stuck at
-  1) only lets the counters add zeros, because the status fields are zero
-  whenever `stat_valid` is low. Mutant 109 removes the decision's test of
-  the root count against the locator's degree: once the length test passes
-  the degree is at most L and the root count at most the degree, so the
-  test of the root count against L covers it; model/tests/test_decision.py
-  checks that bound on 340 patterns beyond correction.
+- Two control mutants survive the bench (18 of 20 caught, bar 14).
+  Mutant 94 (the register `stat_valid` of decode_control stuck at 1) is
+  proved equivalent by `make formal`: a k-induction over the status path
+  (decode_control and status_sync, both clocks free, from one start state
+  with the core reset at the first edge) shows the counter copies and the
+  decision outputs equal, because the status fields are zero whenever
+  `stat_valid` is low; on a copy whose fields are not cleared, a bounded run
+  finds the copies different, as it must. Mutant 109 (the decision's test
+  of the root count against the locator's degree stuck at 0) is argued
+  equivalent, not proved by a tool: once the length test passes the degree
+  is at most L and the root count at most the degree, so the test of the
+  root count against L covers it; model/tests/test_decision.py checks that
+  bound on 340 patterns beyond correction.
 - `scan_mode` high in functional operation was not simulated at the top;
   the gate unit test drives `scan_en` high with `scan_mode` low.
 - Timing and power through the six banks are estimates: the fakeram views
@@ -188,6 +193,7 @@ Verilator, Icarus Verilog and Python 3 with pytest.
     make model-test    # reference model tests
     make unit-test     # unit tests of the RTL groups
     make fourstate     # four-state reset check in Icarus
+    make formal        # proof (SBY, Yices) that sign-off's surviving mutant 94 changes no output, and its bad-input run
     make synth floorplan place
     make vt            # routed GDS after Vt recovery and slew repair
     make views         # hand-off views of the routed block
@@ -219,4 +225,4 @@ content of its inputs changes.
 | doc/ | specification, interface, design review, integration notes |
 | eco/ | RTL, bench and model patches of the release 1.3 change |
 | runs/ | run table and run records |
-| tests/ | unit tests, four-state, floorplan, scan, layout and view checks, CI steps |
+| tests/ | unit tests, four-state, formal, floorplan, scan, layout and view checks, CI steps |
