@@ -56,10 +56,18 @@ block from synthesis in 160 minutes (9,576 s) at 8 threads and said
 them; lock is N/A in a clone without the locked copy), with figures equal
 to run full10's, and its project checks passed. CI (`.ci/run` on a clean
 clone of 3b64a5b with an empty HOME, 6 flow threads) passed 12 steps in
-2,181 seconds. Later commits (release 1.3's candidate) leave the base flow's
-inputs as they were. Release 1.3's candidate, run eco10, says
+2,181 seconds. Later commits (release 1.3's candidate, the locked limits'
+planned size of 52,000 cells, documents and the formal proof) leave the
+base flow's inputs as they were. Release 1.3's candidate, run eco10, says
 SIGNOFF PASS with its own configuration (30 checks passed, run with
 `--record`) and passes its project checks; its release run is open.
+CI on a clean clone of 2d55729 (the formal step included) passed 13 steps
+in 2,307 seconds, and on bb89e6b 12 steps in 2,073 seconds.
+
+Sign-off's size check (1.5 times the planned 52,000 cells, buffers and ties
+aside) passes on the synthesis of both configurations at bb89e6b: 70,218
+logic cells for the base and 70,365 for the patched RTL, against at most
+78,000 (runs/2026-12-26-release-1.3.rst, size check).
 
 Run full10 rebuilt the block from the floorplan at 8 threads on the flow
 inputs of commit 9957ddf (synthesis of run full9, same inputs), and
