@@ -64,10 +64,9 @@ SIGNOFF PASS with its own configuration (30 checks passed, run with
 CI on a clean clone of 2d55729 (the formal step included) passed 13 steps
 in 2,307 seconds, and on bb89e6b 12 steps in 2,073 seconds.
 
-Sign-off's size check (1.5 times the planned 52,000 cells, buffers and ties
-aside) passes on the synthesis of both configurations at bb89e6b: 70,218
-logic cells for the base and 70,365 for the patched RTL, against at most
-78,000 (runs/2026-12-26-release-1.3.rst, size check).
+The logic-cell figures of the Cells row come from sign-off's size check on
+the synthesis of both configurations at bb89e6b, which passed on both
+(runs/2026-12-26-release-1.3.rst, size check).
 
 Run full10 rebuilt the block from the floorplan at 8 threads on the flow
 inputs of commit 9957ddf (synthesis of run full9, same inputs), and
