@@ -11,9 +11,10 @@ inside. It takes six equalized samples a cycle from the DSP on its west edge,
 sends corrected 60-bit words to the PCS on its east edge, and carries its
 configuration and counters on a 100 MHz register ring on its north edge. The
 ports, registers and reset rules are specified in the fec_rx interface. The
-views committed in views/ are those of run eco10, the candidate of release
-1.3 (section 13), and views/release-1.2 holds those of run full10, the
-layout of release 1.2, which adds spare cells (section 13) to release 1.1. The margins of
+views committed in views/ are those of run eco10, the layout of release 1.3
+(section 13), which the release run of commit bb89e6b rebuilt equal, and
+views/release-1.2 holds those of run full10, the layout of release 1.2,
+which adds spare cells (section 13) to release 1.1. The margins of
 section 11 and the clock test enable of section 10 are full10's; the other
 figures below come from sign-off run full7, the layout of release 1.1, and
 were not measured again for full10 unless stated. The figures of release 1.0

@@ -192,9 +192,60 @@ reads::
 The base synthesizes 77,089 cells in all (70,218 logic cells) and the
 patched RTL 77,242 (70,365): both are within the bar.
 
+Release run
+===========
+
+Commit bb89e6b is release 1.3. ``make signoff FLOW_CORES=8 THREADS=8
+SIGNOFF_FLAGS=--release`` ran on a clean clone of it, with ``build/`` linked
+to an empty folder. It rebuilt the base from synthesis, applied the change
+and signed off both configurations in 14,182 seconds (236 minutes) at 8
+threads; CI ran beside it for its first 75 minutes. Times from the files'
+dates: the base's final database after 2 h 0 min, the change's after 2 h
+37 min, the base's sign-off report after 3 h 10 min and the change's after
+3 h 44 min.
+
+The change's route took the same four sessions as eco10 (4 new markers
+after the first, a router marker on the held net
+``u_ring_node/u_config/net4045`` after the second, 1 new after the third,
+none after the fourth; 5 keep-out boxes), with the same six spares, 17
+nets and 170.1 um of wire before and 310.6 um after. ``make eco-paths`` gave
+the same worst slack of the 900 changed endpoints at the slow corner
+(setup 4.4 ps, hold 63.0 ps). Sign-off said::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_rx_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+lock is not applicable in a clone, which has no locked copy; CI's lock check
+passed on the same commit. The figures equal those of full10 and eco10:
+
+==============================  ===========  ===========
+Figure                          fec_rx       fec_rx_eco
+==============================  ===========  ===========
+Setup, worst mode and corner    +40.3 ps     +4.4 ps
+Hold, FF, every mode            +14.1 ps     +14.1 ps
+Power, sustained workload, TT   31.81 mW     31.81 mW
+Static IR drop                  0.54%        0.54%
+Standard-cell area              10,517 um2   10,517 um2
+Wire length                     413,764 um   413,902 um
+Logic cells (size check)        70,218       70,365
+cells_added, nets_rerouted      \-           0, 17
+==============================  ===========  ===========
+
+The project checks of both configurations passed: Vt mix with and without
+spares, port register skew and insertion (base), reserved M7 tracks, spares
+(the six used ones named in the change), scan shift 27 of 27, four-state
+(on the patched RTL for the change), the abstract, the late and early
+timing models and the hand-off constraints. The log holds no FAIL line, and
+make exited 0. CI (``.ci/run`` on a clean clone of bb89e6b with an empty
+HOME, 6 flow threads) passed 12 steps in 2,073 seconds.
+
 Not done
 ========
 
-- The release run of release 1.3 (``make signoff SIGNOFF_FLAGS=--release`` on
-  a clean clone, which builds the base, applies the change and signs off both
-  configurations) and CI on its commit.
+- The setup margin of the changed paths stays +4.4 ps (target at least 0).

@@ -11,20 +11,20 @@ instances sit on one ring, one per PHY port.
 
 ![fec_rx routed with spare cells, after Vt recovery and slew repair, run full10](runs/fec_rx_routed.png)
 
-Release 1.2 (commit 3b64a5b, layout of run full10) is the current signed-off
-release; releases 1.1 (commit cdd2ef6, run full7) and 1.0 (commit 9ac6c9e,
-run full5) stay buildable from their commits. Release 1.2 adds spare cells
-to the layout, drives the clock gates' test enable from `scan_en`, and makes
-the hand-off constraints never kinder than sign-off; its release run on a
-clean clone of 3b64a5b says SIGNOFF PASS (see Status). Release 1.3
-makes the erasure candidate rule "at or below the threshold" as a
-metal-only change on release 1.2's database; its candidate is run eco10,
-made from the scripts of this commit on full10's block. The targets and the
+Release 1.3 (commit bb89e6b, layout of run full10 with the change of run
+eco10) is the current signed-off release; releases 1.2 (commit 3b64a5b, run
+full10), 1.1 (commit cdd2ef6, run full7) and 1.0 (commit 9ac6c9e, run full5)
+stay buildable from their commits. Release 1.2 adds spare cells to the
+layout, drives the clock gates' test enable from `scan_en`, and makes the
+hand-off constraints never kinder than sign-off. Release 1.3 makes the
+erasure candidate rule "at or below the threshold" as a metal-only change
+on release 1.2's database. The release run of each on a clean clone of its
+commit says SIGNOFF PASS (see Status). The targets and the
 measured results are listed below, from sign-off's report of each run
 (runs/2026-12-25-release.rst, runs/2026-12-26-release-1.1.rst,
 runs/2026-12-26-release-1.2.rst, runs/2026-12-26-release-1.3.rst).
 
-| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2, full10 | Release 1.3 candidate, eco10 |
+| Target | Limit | Release 1.0, full5 | Release 1.1, full7 | Release 1.2, full10 | Release 1.3, eco10 |
 |---|---|---|---|---|---|
 | Throughput | 320 cycles per codeword | 320 (bench run workload) | 320 | 320 | 320 (patched bench) |
 | Latency, last sample to first word | at most 70 cycles, constant | 68, spread 0 | 68, spread 0 | 68, spread 0 | 68, spread 0 |
@@ -48,7 +48,24 @@ runs/2026-12-26-release-1.2.rst, runs/2026-12-26-release-1.3.rst).
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 sign off. Release 1.2 is commit 3b64a5b: its
+Releases 1.0, 1.1, 1.2 and 1.3 sign off.
+
+Release 1.3 is commit bb89e6b: its release run, `make signoff FLOW_CORES=8
+THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone of that commit into an
+empty build folder, rebuilt the base from synthesis, applied the change and
+signed off both configurations in 236 minutes (14,182 s) at 8 threads. It
+said **SIGNOFF PASS** for fec_rx (29 checks passed, rebuilt 7 of 7 and record
+18 of 18 among them) and for fec_rx_eco (30 passed, frozen 7 of 7, goals 5
+of 5 with `cells_added` 0, rebuilt 7 of 7, record 18 of 18); lock is N/A in
+a clone without the locked copy. The change's route took the same four
+sessions as run eco10, the figures of both configurations equal those of
+full10 and eco10, and the project checks of both passed
+(runs/2026-12-26-release-1.3.rst, release run). CI on a clean clone of
+bb89e6b passed 12 steps in 2,073 seconds, and on 2d55729 (the formal step
+included) 13 steps in 2,307 seconds. Later commits change documents and
+run records only.
+
+Release 1.2 is commit 3b64a5b: its
 release run, `make signoff FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--release`
 on a clean clone of that commit into an empty build folder, rebuilt the
 block from synthesis in 160 minutes (9,576 s) at 8 threads and said
@@ -56,13 +73,9 @@ block from synthesis in 160 minutes (9,576 s) at 8 threads and said
 them; lock is N/A in a clone without the locked copy), with figures equal
 to run full10's, and its project checks passed. CI (`.ci/run` on a clean
 clone of 3b64a5b with an empty HOME, 6 flow threads) passed 12 steps in
-2,181 seconds. Later commits (release 1.3's candidate, the locked limits'
-planned size of 52,000 cells, documents and the formal proof) leave the
-base flow's inputs as they were. Release 1.3's candidate, run eco10, says
-SIGNOFF PASS with its own configuration (30 checks passed, run with
-`--record`) and passes its project checks; its release run is open.
-CI on a clean clone of 2d55729 (the formal step included) passed 13 steps
-in 2,307 seconds, and on bb89e6b 12 steps in 2,073 seconds.
+2,181 seconds. Later commits up to release 1.3 (the change's scripts and
+configuration, the locked limits' planned size of 52,000 cells) leave the
+base flow's inputs as they were.
 
 The logic-cell figures of the Cells row come from sign-off's size check on
 the synthesis of both configurations at bb89e6b, which passed on both
@@ -110,7 +123,7 @@ Closed for release 1.2 (run full10):
   31.81 mW (at most 32.5), DRC, LVS and routing clean. The Vt mix holds
   with and without spares.
 
-Closed for release 1.3 (candidate, run eco10; runs/2026-12-26-release-1.3.rst):
+Closed for release 1.3 (run eco10 and the release run of bb89e6b; runs/2026-12-26-release-1.3.rst):
 - The change is made on release 1.2's final database by `make eco`: six
   spares of cluster 18 (two INV, an AO22, an AOI22, two NOR2) at bit 0 of
   the compares' inputs, found by function; 17 nets rerouted on M2 to M6
@@ -128,13 +141,14 @@ Closed for release 1.3 (candidate, run eco10; runs/2026-12-26-release-1.3.rst):
   checks passed: Vt mix, reserved tracks, spares with the used ones named,
   four-state on the patched RTL, views, and scan 27 of 27 (run on its own
   after the target named a missing chain report, now fixed).
-- `make signoff` now builds the base, applies the change and signs off both
-  configurations; views/ holds 1.3's views and views/release-1.2 holds
-  1.2's, each compared by its own configuration.
+- `make signoff` builds the base, applies the change and signs off both
+  configurations with their project checks; views/ holds 1.3's views and
+  views/release-1.2 holds 1.2's, each compared by its own configuration.
+  Its release run of bb89e6b passed end to end (scan 27 of 27 in both
+  configurations) and rebuilt the change's views equal to the committed
+  ones (rebuilt 7 of 7).
 
 Open:
-- Release 1.3's release run (the same command on a clean clone of a later
-  commit, which builds and signs off both configurations) and CI there.
 - Setup of the changed paths is +4.4 ps at the slow corner (target at least
   0), against +11.8 ps for the same change on run full9's block; the reroute
   took 140.5 um of wire around four keep-outs and one released net.
@@ -227,7 +241,7 @@ content of its inputs changes.
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of the modes func, shift and capture |
 | flow/ | OpenROAD-flow-scripts settings, Tcl hooks, spare cells, view and ECO scripts |
-| views/ | abstract LEF and Liberty timing models of the latest release (1.3 candidate); release-1.2/ holds those of release 1.2 |
+| views/ | abstract LEF and Liberty timing models of the latest release (1.3); release-1.2/ holds those of release 1.2 |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | eco/ | RTL, bench and model patches of the release 1.3 change |
